@@ -26,7 +26,7 @@ ROUTE_PIN ?= $(PIN)
 VIEW_CORNERS := slow fast typical
 TILE_VIEWS := $(BUILD)/lpm_tile/views/lpm_tile.lef \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/lpm_tile/views/lpm_tile_$(corner).lib)
-.PHONY: all synth-tile floorplan-tile pdn-tile place-tile report-tile units-tile cts-tile grt-tile route-tile finish-tile gds-tile views-tile tile synth-top ci-flow clean FORCE
+.PHONY: all synth-tile floorplan-tile pdn-tile place-tile report-tile units-tile cts-tile grt-tile route-tile eco-tile finish-tile gds-tile views-tile tile synth-top ci-flow clean FORCE
 
 all: report-tile synth-top
 
@@ -39,6 +39,7 @@ units-tile: $(BUILD)/lpm_tile/reports/synth_units.rpt
 cts-tile: $(BUILD)/lpm_tile/cts.odb
 grt-tile: $(BUILD)/lpm_tile/grt.odb
 route-tile: $(BUILD)/lpm_tile/route.odb
+eco-tile: $(BUILD)/lpm_tile/eco.odb
 finish-tile: $(BUILD)/lpm_tile/final.odb
 gds-tile: $(BUILD)/lpm_tile/final.gds
 views-tile: $(TILE_VIEWS)
@@ -128,7 +129,8 @@ $(BUILD)/lpm_tile/reports/place.png: $(BUILD)/lpm_tile/place_report.hash | $(LIB
 $(eval $(call stage_hash,lpm_tile,cts,$(call OPENROAD_INPUTS,lpm_tile) flow/cts.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/place.odb))
 $(eval $(call stage_hash,lpm_tile,grt,$(call OPENROAD_INPUTS,lpm_tile) flow/grt.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/cts.odb))
 $(eval $(call stage_hash,lpm_tile,route,$(call OPENROAD_INPUTS,lpm_tile) flow/route.tcl $(BUILD)/lpm_tile/grt.odb))
-$(eval $(call stage_hash,lpm_tile,finish,$(call OPENROAD_INPUTS,lpm_tile) flow/finish.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/route.odb))
+$(eval $(call stage_hash,lpm_tile,eco,$(call OPENROAD_INPUTS,lpm_tile) flow/eco.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/route.odb))
+$(eval $(call stage_hash,lpm_tile,finish,$(call OPENROAD_INPUTS,lpm_tile) flow/finish.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/eco.odb))
 
 $(BUILD)/lpm_tile/cts.odb: $(BUILD)/lpm_tile/cts.hash | $(LIB_DIR)/.done
 	$(call run_openroad,lpm_tile,cts)
@@ -138,6 +140,10 @@ $(BUILD)/lpm_tile/grt.odb: $(BUILD)/lpm_tile/grt.hash | $(LIB_DIR)/.done
 
 $(BUILD)/lpm_tile/route.odb: $(BUILD)/lpm_tile/route.hash | $(LIB_DIR)/.done
 	$(call run_openroad,lpm_tile,route,,,$(ROUTE_THREADS),$(ROUTE_PIN))
+
+# timing repair on extracted parasitics, routed again where it changed cells
+$(BUILD)/lpm_tile/eco.odb: $(BUILD)/lpm_tile/eco.hash | $(LIB_DIR)/.done
+	$(call run_openroad,lpm_tile,eco,,,$(ROUTE_THREADS),$(ROUTE_PIN))
 
 $(BUILD)/lpm_tile/final.odb: $(BUILD)/lpm_tile/finish.hash | $(LIB_DIR)/.done
 	$(call run_openroad,lpm_tile,finish)
@@ -170,3 +176,31 @@ $(BUILD)/lpm_cluster/synth.v: $(BUILD)/lpm_cluster/synth.hash | $(LIB_DIR)/.done
 
 # cluster top floorplan, grid and placement
 -include flow/top/top.mk
+
+# Sign-off of both levels and the project's own checks. The tile's whole run goes to
+# build/signoff/lpm_tile, where the cluster's levels check looks for it.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := build/signoff
+OWN_CHECKS := scan-sim-tile scan-sim-top reset-sim ir-top flat-timing-top figures
+.PHONY: signoff signoff-tile signoff-top figures
+
+signoff-tile: tile
+	signoff run signoff/lpm_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lpm_tile
+
+signoff-top: top
+	signoff run signoff/lpm_cluster.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lpm_cluster
+
+figures:
+	python3 scripts/figures.py --level lpm_tile=$(BUILD)/lpm_tile/reports --level lpm_cluster=$(BUILD)/lpm_cluster/reports \
+	  --bench-report $(SIGNOFF_OUT)/lpm_cluster/report.json --out $(SIGNOFF_OUT)/figures.json
+
+# Every step runs, and the target fails if any of them did.
+signoff:
+	@status=0; \
+	for target in signoff-tile signoff-top $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+# scan shift and four-state reset simulations
+-include scripts/sim.mk

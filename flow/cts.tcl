@@ -28,69 +28,140 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 
-# Each SRAM gets a clock buffer of its own beside its pin edge, fed from the register tree
-# one level above the nearest leaf. Its clock then lands close to the flops' mean arrival,
-# where a long leaf wire would make it late.
-proc ungated_tree {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getNet]
-    }
-    set driver ""
+# Each SRAM is clocked from the ungated tree through a short chain of buffers beside its pin
+# edge. The chain's tap is the nearest tree net early enough for the target, which is the
+# mean arrival of the registers that launch into the SRAM's address pins less
+# sram_clock_early_ps; delay buffers are then added at the head of the chain until the SRAM's
+# arrival at the slow corner comes within sram_clock_tolerance_ps of the target.
+
+# ungated tree nets below a clock port: net name -> driving buffer output
+proc ungated_clock_taps {port_net} {
+  set taps [dict create]
+  set queue [list $port_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set out_net [$output getNet]
+      if {$out_net eq "NULL" || [dict exists $taps [$out_net getName]]} {
+        continue
+      }
+      dict set taps [$out_net getName] [list $out_net $output]
+      lappend queue $out_net
+    }
+  }
+  return $taps
+}
+
+# late arrival of a pin's rising clock edge at the slow corner, in ps
+proc clock_arrival {pin_name {min_max max}} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
+  if {$path eq "NULL"} {
+    error "no clock arrival at $pin_name"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# registers behind a set of input pins, through combinational cells only
+proc launch_registers {pins} {
+  set registers [dict create]
+  set seen [dict create]
+  set queue [lmap pin $pins {$pin getNet}]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set registers [$inst getName] $inst
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach input [$inst getITerms] {
+          if {[[$input getMTerm] getIoType] eq "INPUT" && [$input isInputSignal]} {
+            lappend queue [$input getNet]
+          }
+        }
       }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
-  return ""
+  return [dict values $registers]
 }
 
-# leaf buffers of the ungated register tree, by clock port net
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {[llength [$net getBTerms]]} {
-    continue
-  }
-  set root [ungated_tree $net]
-  foreach iterm [$net getITerms] {
-    if {$root ne "" && [$iterm isOutputSignal]} {
-      dict set leaf_buffers [[$iterm getInst] getName] [list [$iterm getInst] $root]
-    }
-  }
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
 
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set handle [open $reports/sram_clock_buffers.rpt w]
+set sram_delay_master [[ord::get_db] findMaster $sram_clock_delay_buffer]
+# every SRAM was on the same clock port before the tree
+set taps {}
+dict for {name tap} [ungated_clock_taps [lindex $sram_clock_pins 0 1]] {
+  lassign $tap net output
+  lassign [$output getAvgXY] - tap_x tap_y
+  lappend taps [list $net $tap_x $tap_y [clock_arrival [iterm_name $output]]]
+}
+
+set chains {}
 set index 0
 foreach entry $sram_clock_pins {
   lassign $entry iterm root
+  if {$root ne [lindex $sram_clock_pins 0 1]} {
+    error "[[$iterm getInst] getName] is clocked from [$root getName], not from the first SRAM's clock"
+  }
   set sram [$iterm getInst]
+  set sram_name [$sram getName]
   lassign [$iterm getAvgXY] - x y
+
+  # target: the address launch registers' mean arrival
+  set launches {}
+  set address_pins {}
+  foreach pin [$sram getITerms] {
+    if {[string match addr_in* [[$pin getMTerm] getName]]} {
+      lappend address_pins $pin
+    }
+  }
+  foreach launch [launch_registers $address_pins] {
+    lappend launches [clock_arrival [iterm_name [$launch findITerm CLK]]]
+  }
+  if {![llength $launches]} {
+    error "no launch register found for $sram_name"
+  }
+  set target [expr {[tcl::mathop::+ {*}$launches] / [llength $launches] - $sram_clock_early_ps}]
+
+  # tap: nearest ungated tree net that leaves room for the chain's last buffer and the wire
   set best ""
-  dict for {name leaf} $leaf_buffers {
-    lassign $leaf buffer leaf_root
-    if {$leaf_root ne $root} {
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set estimate [expr {$arrival + $sram_clock_stage_ps + $sram_clock_wire_ps_per_um * $distance}]
+    if {$estimate > $target + $sram_clock_tolerance_ps} {
       continue
     }
-    lassign [$buffer getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $buffer]
+    set cost [expr {$distance + 0.2 * ($target - $estimate)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $distance $estimate]
     }
   }
   if {$best eq ""} {
-    error "no register leaf of [$root getName] for [$sram getName]"
+    error "no tree net early enough for $sram_name (target [format %.1f $target] ps)"
   }
-  set feed [[[lindex $best 1] findITerm A] getNet]
+  lassign $best - feed distance estimate
+
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
@@ -101,14 +172,67 @@ foreach entry $sram_clock_pins {
   set buffer_x [expr {[lsearch {R0 MX} [$sram getOrient]] >= 0 ? $x - $offset - [$sram_buffer_master getWidth] : $x + $offset}]
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
-  puts $handle [format "%-44s %-40s %6.1f um" [$sram getName] [$feed getName] [ord::dbu_to_microns [lindex $best 0]]]
+  lappend chains [dict create sram $sram_name pin [iterm_name $iterm] head $buffer feed $feed \
+    target $target distance $distance delays 0 x $buffer_x y $y index $index]
   incr index
 }
-close $handle
 
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+
+# Delay buffers at the head of each chain until it reaches its target.
+for {set round 0} {$round < $sram_clock_max_delays} {incr round} {
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set added 0
+  set updated {}
+  foreach chain $chains {
+    set arrival [clock_arrival [dict get $chain pin]]
+    if {$arrival < [dict get $chain target] - $sram_clock_tolerance_ps} {
+      set head [dict get $chain head]
+      set delay [odb::dbInst_create $block $sram_delay_master sram_clock_delay_[dict get $chain index]_$round]
+      set net [odb::dbNet_create $block sram_clock_[dict get $chain index]_$round]
+      $net setSigType CLOCK
+      set feed [[$head findITerm A] getNet]
+      [$head findITerm A] disconnect
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $net
+      [$head findITerm A] connect $net
+      lassign [$head getLocation] head_x head_y
+      $delay setLocation $head_x $head_y
+      $delay setPlacementStatus PLACED
+      dict set chain head $delay
+      dict incr chain delays
+      incr added
+    }
+    lappend updated $chain
+  }
+  set chains $updated
+  if {!$added} {
+    break
+  }
+  detailed_placement
+}
+
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+set handle [open $reports/sram_clock_buffers.rpt w]
+puts $handle [format "%-36s %-40s %8s %8s %8s %8s %6s" sram tap distance target slow fast delays]
+set worst 0.0
+foreach chain $chains {
+  set arrival [clock_arrival [dict get $chain pin]]
+  set error [expr {$arrival - [dict get $chain target]}]
+  if {abs($error) > abs($worst)} {
+    set worst $error
+  }
+  puts $handle [format "%-36s %-40s %6.1fum %6.1fps %6.1fps %6.1fps %6d" [dict get $chain sram] [[dict get $chain feed] getName] \
+    [dict get $chain distance] [dict get $chain target] $arrival [clock_arrival [dict get $chain pin] min] [dict get $chain delays]]
+}
+close $handle
+check_result sram_clock_alignment [expr {abs($worst) <= 2 * $sram_clock_tolerance_ps}] \
+  "worst SRAM clock arrival [format %+.1f $worst] ps from its target (limit [expr {2 * $sram_clock_tolerance_ps}] ps)"
+
 
 # Port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-load_stage route {slow fast}
+load_stage eco {slow fast}
 
 # fill
 filler_placement $fill_cells
@@ -11,6 +11,25 @@ set failed [catch {check_placement -verbose -report_file_name $reports/final_leg
 check_result placement_legal [expr {!$failed}] [expr {$failed ? $message : "every cell on a legal site"}]
 check_macros
 check_supply_pins
+report_vt_share $reports/final_vt.rpt
+
+# flops, latches and clock buffers in LVT
+set off_vt {}
+set clock_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  set clock_buffer 0
+  if {[string match BUF* $master]} {
+    set output [$inst findITerm Y]
+    set clock_buffer [expr {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+    incr clock_buffers $clock_buffer
+  }
+  if {([regexp {^(SDF|DFF|DLL|DHL)} $master] || $clock_buffer) && ![string match *_ASAP7_75t_L $master]} {
+    lappend off_vt "[$inst getName] ($master)"
+  }
+}
+check_result sequential_clock_lvt [expr {$clock_buffers > 0 && ![llength $off_vt]}] \
+  "[llength $off_vt] flops, latches or clock buffers outside LVT among $clock_buffers clock buffers [lrange $off_vt 0 4]"
 
 # Database and DEF go out ahead of extraction, which drops the router's patches.
 finish_checks final

@@ -12,7 +12,9 @@ read_sdc $::env(SDC_FILE)
 
 # routing resources
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # An overflowing route stops the flow here, ahead of detailed routing.
 set failed [catch {tee -quiet -file $reports/grt.rpt "global_route -congestion_iterations $congestion_iterations \

@@ -51,11 +51,19 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 50
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_delay_buffer BUFx2_ASAP7_75t_L
+set sram_clock_early_ps 10
+set sram_clock_tolerance_ps 12
+set sram_clock_stage_ps 55
+set sram_clock_wire_ps_per_um 0.6
+set sram_clock_max_delays 8
 set hold_margin_ps 10
 set hold_buffer_percent 40
 
 # routing
 set signal_layers M2-M6
 set clock_layers M2-M6
-set route_adjustment 0.25
+# Lower layers give up more of their tracks in global routing, since pin access crowds
+# them and the first detailed route spent 75 minutes clearing 9,668 violations there.
+set route_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15}
 set route_iterations 64

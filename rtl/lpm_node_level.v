@@ -281,12 +281,12 @@ module lpm_node_level (
   wire [7:0] exit_node = on_path & walk_exit_here;
   wire [3:0] child_high_next = walk_child_high + 4'h1;
   reg  [4:0] child_sum;
-  integer    node_index;
+  integer    exit_index;
 
   always @* begin
     child_sum = 5'h00;
-    for (node_index = 0; node_index < 8; node_index = node_index + 1)
-      child_sum = child_sum | ({5{exit_node[node_index]}} & walk_exit_sum[5 * node_index +: 5]);
+    for (exit_index = 0; exit_index < 8; exit_index = exit_index + 1)
+      child_sum = child_sum | ({5{exit_node[exit_index]}} & walk_exit_sum[5 * exit_index +: 5]);
   end
 
   wire [7:0] child_pointer = {child_sum[4] ? child_high_next : walk_child_high, child_sum[3:0]};
@@ -355,11 +355,12 @@ module lpm_node_level (
   wire [31:0] result_candidate = {walk_result_sum, 1'b0, walk_result_base[2:0]};
   wire [4:0]  result_high_next = walk_result_base[7:3] + 5'h01;
   reg  [3:0]  result_sum;
+  integer     hit_index;
 
   always @* begin
     result_sum = 4'h0;
-    for (node_index = 0; node_index < 8; node_index = node_index + 1)
-      result_sum = result_sum | ({4{deepest_hit[node_index]}} & result_candidate[4 * node_index +: 4]);
+    for (hit_index = 0; hit_index < 8; hit_index = hit_index + 1)
+      result_sum = result_sum | ({4{deepest_hit[hit_index]}} & result_candidate[4 * hit_index +: 4]);
   end
 
   wire [7:0] result = {result_sum[3] ? result_high_next : walk_result_base[7:3], result_sum[2:0]};
