@@ -194,8 +194,9 @@ script                 passes when
 =====================  =========================================================
 scan shift simulation  on each level's stitched netlist in shift mode, a
                        pattern shifted through every chain (8 in the tile, 68
-                       in the cluster) comes out unchanged after exactly the
-                       chain's length, and the chains of each level are
+                       in the cluster) comes out after exactly the chain's
+                       length, inverted when the chain holds an odd number of
+                       inverting stages, and the chains of each level are
                        balanced within one flip-flop
 four-state simulation  in Icarus, with every flip-flop and memory unknown at
                        the start and both resets held for the minimum length,

@@ -181,6 +181,8 @@ module lpm_ring_master #(
       map_req <= 1'b0;
       node_valid <= 1'b0;
       out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
     end else begin
       node_ready <= 1'b1;
 
