@@ -96,7 +96,9 @@ endef
 
 SDC_lpm_tile ?= $(shell sed -n 's/^set sdc_file //p' flow/lpm_tile.cfg.tcl)
 
-SYNTH_INPUTS = flow/synth.tcl flow/asap7.tcl flow/$(1).cfg.tcl $(RTL_FILES)
+# A level's synthesis reruns only when the RTL that its design description lists changes.
+design_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+SYNTH_INPUTS = flow/synth.tcl flow/asap7.tcl flow/$(1).cfg.tcl $(call design_rtl,$(1))
 OPENROAD_INPUTS = flow/common.tcl flow/asap7.tcl flow/$(1).cfg.tcl
 
 # tile
@@ -130,7 +132,7 @@ $(eval $(call stage_hash,lpm_tile,cts,$(call OPENROAD_INPUTS,lpm_tile) flow/cts.
 $(eval $(call stage_hash,lpm_tile,grt,$(call OPENROAD_INPUTS,lpm_tile) flow/grt.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/cts.odb))
 $(eval $(call stage_hash,lpm_tile,route,$(call OPENROAD_INPUTS,lpm_tile) flow/route.tcl $(BUILD)/lpm_tile/grt.odb))
 $(eval $(call stage_hash,lpm_tile,eco,$(call OPENROAD_INPUTS,lpm_tile) flow/eco.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/route.odb))
-$(eval $(call stage_hash,lpm_tile,finish,$(call OPENROAD_INPUTS,lpm_tile) flow/finish.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/eco.odb))
+$(eval $(call stage_hash,lpm_tile,finish,$(call OPENROAD_INPUTS,lpm_tile) flow/finish.tcl flow/final_checks.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/eco.odb))
 
 $(BUILD)/lpm_tile/cts.odb: $(BUILD)/lpm_tile/cts.hash | $(LIB_DIR)/.done
 	$(call run_openroad,lpm_tile,cts)
@@ -181,7 +183,7 @@ $(BUILD)/lpm_cluster/synth.v: $(BUILD)/lpm_cluster/synth.hash | $(LIB_DIR)/.done
 # build/signoff/lpm_tile, where the cluster's levels check looks for it.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS := scan-sim-tile scan-sim-top reset-sim ir-top flat-timing-top figures
+OWN_CHECKS := scan-shift-tile scan-shift-top reset-x ir-top flat-timing-top figures
 .PHONY: signoff signoff-tile signoff-top figures
 
 signoff-tile: tile

@@ -3,7 +3,21 @@
 source flow/common.tcl
 
 load_stage route {slow fast}
+source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
+
+# Placement names each lockup latch and its output net alike, which a Verilog netlist
+# can't hold, so the nets take a suffix.
+set renamed 0
+foreach inst [$block getInsts] {
+  set net [$block findNet [$inst getName]]
+  if {$net ne "NULL"} {
+    $net rename "[$inst getName]_q"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their instances"
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach pattern $dont_use {
   set_dont_use [get_lib_cells $pattern]

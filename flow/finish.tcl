@@ -1,6 +1,7 @@
 # Fill, final database and extracted timing at the slow and fast corners
 
 source flow/common.tcl
+source flow/final_checks.tcl
 
 load_stage eco {slow fast}
 
@@ -13,23 +14,7 @@ check_macros
 check_supply_pins
 report_vt_share $reports/final_vt.rpt
 
-# flops, latches and clock buffers in LVT
-set off_vt {}
-set clock_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  set clock_buffer 0
-  if {[string match BUF* $master]} {
-    set output [$inst findITerm Y]
-    set clock_buffer [expr {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
-    incr clock_buffers $clock_buffer
-  }
-  if {([regexp {^(SDF|DFF|DLL|DHL)} $master] || $clock_buffer) && ![string match *_ASAP7_75t_L $master]} {
-    lappend off_vt "[$inst getName] ($master)"
-  }
-}
-check_result sequential_clock_lvt [expr {$clock_buffers > 0 && ![llength $off_vt]}] \
-  "[llength $off_vt] flops, latches or clock buffers outside LVT among $clock_buffers clock buffers [lrange $off_vt 0 4]"
+check_sequential_vt
 
 # Database and DEF go out ahead of extraction, which drops the router's patches.
 finish_checks final

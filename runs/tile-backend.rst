@@ -42,22 +42,45 @@ Ordering each scan chain so that the flops behind one clock gate stay together
 cut the hold buffers of the tree stage from 4,668 to 1,897 and the failing
 hold endpoints before repair from 3,273 to 944.
 
-Next fix
---------
+Second pass
+-----------
 
-Give every SRAM its own clock buffer beside its pin edge and balance it to the
-mean register latency (or a little earlier, since read data has 700 ps to
-spare), so hold at the SRAM pins needs only its own 50 ps. Place the clock
-gates near their registers' leaf buffers and let the tree balance the gated
-branches. The reset pin's path into the ring-side synchronizer now has a bound of its
-own, 1,500 ps, which counts the input delay (the tile's early sign-off passes
-with it; the back end has not been rerun). Then judge again at global route before detailed
-routing.
+Commit 9f92ee0 clocks every SRAM through a chain of its own. After the tree,
+the flow finds the registers that launch into the SRAM's address pins, takes
+their mean arrival less 10 ps as the target, picks the nearest ungated tree net
+that is early enough, and adds delay buffers at the head of the chain until the
+SRAM's clock comes within 12 ps of the target. The stage fails when an SRAM ends
+more than 24 ps off. Global routing now keeps half of M2, 40% of M3, 25% of M4
+and 15% of M5 and M6 in reserve, where it used a flat 25% before.
 
-What was not reached
---------------------
+The chains landed between -9.4 and +19.0 ps of their targets
+(``reports/sram_clock_buffers.rpt``)::
 
-Detailed routing of this database ran for over 95 minutes on 8 threads; the
+  sram                                 tap                        distance   target     slow     fast delays
+  g_level\[1\].u_level.u_bank.u_ram    delaynet_5_core_clk           8.3um  368.3ps  387.3ps  184.1ps      0
+  g_level\[8\].u_level.u_bank.u_ram    clknet_leaf_5_core_clk       80.5um  358.9ps  355.7ps  174.2ps      0
+  u_bucket.u_bank0.u_ram               clknet_leaf_2_core_clk       44.7um  353.7ps  358.6ps  172.9ps      1
+
+=====================================  ===============  ===============
+                                       first pass       second pass
+=====================================  ===============  ===============
+hold buffers in the tree stage         3,595            1,412
+setup after the tree, SS               -35.8 ps         +9.2 ps
+hold after the tree, FF                +7.6 ps          +6.1 ps
+setup after global route, SS           -89.8 ps         -7.2 ps
+total negative slack after global      -198.6 ps        -9.0 ps
+hold after global route, FF            -3.6 ps          +5.5 ps
+global-route overflow                  0                0
+=====================================  ===============  ===============
+
+The four endpoints still failing after global route are walk registers of
+levels 0, 1 and 6 (worst ``g_level[1].u_level.node_exit_sum[37]``, -7.2 ps).
+They are left to the ECO stage on the routed database.
+
+First pass, not reached
+-----------------------
+
+Detailed routing of the first pass ran for over 95 minutes on 8 threads; the
 router's violations fell from 9,668 after the first pass to 8 in the sixth,
 and it had not finished when this record was written. So DRC, antennas, the
 GDS, the tile views and the tile's sign-off run are not available from this

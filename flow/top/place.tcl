@@ -29,8 +29,11 @@ set_max_transition 320 [current_design]
 
 # The spine is mostly empty, so a low target density would pull the port
 # registers away from their pins. A high one keeps each group by its pins.
+# The pins are placed in the floorplan and must pull on their logic here:
+# with -skip_io the request ports' logic settled mid-spine, 350 ps of wire
+# from its pins.
 set_placement_padding -global -left 1 -right 1
-global_placement -timing_driven -density $place_density -skip_io
+global_placement -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl
 

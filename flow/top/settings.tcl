@@ -9,6 +9,25 @@ if {[info exists ::env(TILE_LEF)]} {
 if {[info exists ::env(TILE_LIBERTY)]} {
   set tile_liberty $::env(TILE_LIBERTY)
 }
+set tile_liberty_fast [file join [file dirname $tile_liberty] lpm_tile_fast.lib]
+if {[info exists ::env(TILE_LIBERTY_FAST)]} {
+  set tile_liberty_fast $::env(TILE_LIBERTY_FAST)
+}
+set tile_gds build/lpm_tile/final.gds
+if {[info exists ::env(TILE_GDS)]} {
+  set tile_gds $::env(TILE_GDS)
+}
+
+# Stages from the clock tree on time the tiles at both corners.
+proc read_tile_timing {} {
+  global tile_liberty tile_liberty_fast
+  foreach {corner file} [list slow $tile_liberty fast $tile_liberty_fast] {
+    check_result tile_timing_view_$corner [file exists $file] $file
+    if {[file exists $file]} {
+      read_liberty -corner $corner $file
+    }
+  }
+}
 
 # floorplan, in um
 set bump_table flow/bumps/lpm_cluster.bumps.csv
@@ -57,3 +76,4 @@ proc monitor_box {} {
     expr {round($value)}
   }]
 }
+

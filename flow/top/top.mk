@@ -1,23 +1,35 @@
-# lpm_cluster floorplan, grid, placement and their checks
+# lpm_cluster floorplan, grid, placement, clock tree, routing, GDS and their checks
 
 TILE_VIEW_DIR ?= $(BUILD)/lpm_tile/views
 TILE_LEF ?= $(TILE_VIEW_DIR)/lpm_tile.lef
 TILE_LIBERTY ?= $(TILE_VIEW_DIR)/lpm_tile_slow.lib
+TILE_LIBERTY_FAST ?= $(TILE_VIEW_DIR)/lpm_tile_fast.lib
+TILE_GDS ?= $(BUILD)/lpm_tile/final.gds
 BUMP_TABLE ?= flow/bumps/lpm_cluster.bumps.csv
 POWER_SOURCES ?= flow/bumps/lpm_cluster.sources.toml
-export TILE_LEF TILE_LIBERTY BUMP_TABLE
+export TILE_LEF TILE_LIBERTY TILE_LIBERTY_FAST TILE_GDS BUMP_TABLE
 
 SDC_lpm_cluster ?= $(shell sed -n 's/^set sdc_file //p' flow/lpm_cluster.cfg.tcl)
 TOP_SETTINGS = $(call OPENROAD_INPUTS,lpm_cluster) flow/top/settings.tcl
+TOP_BACKEND = $(TOP_SETTINGS) flow/top/backend.tcl
 TOP := $(BUILD)/lpm_cluster
 
-.PHONY: floorplan-top pdn-top place-top report-top check-top-floorplan bumps-top ir-top flat-timing-top
+.PHONY: floorplan-top pdn-top place-top report-top check-top-floorplan bumps-top ir-top flat-timing-top \
+  cts-top grt-top route-top finish-top gds-top top
 
 floorplan-top: $(TOP)/floorplan.odb
 pdn-top: $(TOP)/pdn.odb
 place-top: $(TOP)/place.odb
 report-top: $(TOP)/reports/place_monitor.png
 check-top-floorplan: $(TOP)/reports/floorplan_targets.rpt
+cts-top: $(TOP)/cts.odb
+grt-top: $(TOP)/grt.odb
+route-top: $(TOP)/route.odb
+finish-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+
+# the cluster from its netlist to GDS
+top: gds-top
 
 # The tile views are prerequisites of the top stages, so a top stage first
 # builds the tile through routing and views when they are missing or stale.
@@ -43,6 +55,38 @@ $(TOP)/place.odb: $(TOP)/place.hash | $(LIB_DIR)/.done
 $(TOP)/reports/place_monitor.png: $(TOP)/place_report.hash | $(LIB_DIR)/.done
 	mkdir -p $(TOP)/logs/top
 	$(call run_openroad,lpm_cluster,top/place_report)
+
+# clock trees, routing and fill, timed with both corners' tile views
+$(eval $(call stage_hash,lpm_cluster,cts,$(TOP_BACKEND) flow/top/cts.tcl $(SDC_lpm_cluster) $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/place.odb))
+$(eval $(call stage_hash,lpm_cluster,grt,$(TOP_BACKEND) flow/top/grt.tcl $(SDC_lpm_cluster) $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/cts.odb))
+$(eval $(call stage_hash,lpm_cluster,route,$(TOP_BACKEND) flow/top/route.tcl $(TOP)/grt.odb))
+$(eval $(call stage_hash,lpm_cluster,finish,$(TOP_BACKEND) flow/top/finish.tcl flow/final_checks.tcl $(SDC_lpm_cluster) $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/route.odb))
+
+$(TOP)/cts.odb: $(TOP)/cts.hash | $(LIB_DIR)/.done
+	mkdir -p $(TOP)/logs/top
+	$(call run_openroad,lpm_cluster,top/cts)
+
+$(TOP)/grt.odb: $(TOP)/grt.hash | $(LIB_DIR)/.done
+	mkdir -p $(TOP)/logs/top
+	$(call run_openroad,lpm_cluster,top/grt)
+
+$(TOP)/route.odb: $(TOP)/route.hash | $(LIB_DIR)/.done
+	mkdir -p $(TOP)/logs/top
+	$(call run_openroad,lpm_cluster,top/route)
+
+$(TOP)/final.odb: $(TOP)/finish.hash | $(LIB_DIR)/.done
+	mkdir -p $(TOP)/logs/top
+	$(call run_openroad,lpm_cluster,top/finish)
+
+# layout stream with the tile's own GDS merged in
+$(TOP)/final.def: $(TOP)/final.odb ;
+
+$(eval $(call stage_hash,lpm_cluster,gds,flow/top/gds.py $(TOP)/final.def $(TILE_LEF) $(TILE_GDS)))
+
+$(TOP)/final.gds: $(TOP)/gds.hash
+	mkdir -p $(TOP)/logs/top
+	DESIGN=lpm_cluster BUILD_DIR=$(TOP) $(PIN) $(NICE) klayout -zz -r flow/top/gds.py \
+	  > $(TOP)/logs/top/gds.log 2>&1 || { tail -20 $(TOP)/logs/top/gds.log; exit 1; }
 
 $(TOP)/reports/floorplan_targets.rpt: $(TOP)/floorplan_targets.hash
 	mkdir -p $(TOP)/reports

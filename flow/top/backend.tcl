@@ -1,0 +1,137 @@
+# lpm_cluster settings and clock checks from the clock tree on
+
+# clock tree and timing repair
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set tile_clock_buffer BUFx12_ASAP7_75t_L
+set tile_clock_delay_buffer BUFx2_ASAP7_75t_L
+set tile_clock_max_delays 16
+# a delay buffer adds about 18 ps at the slow corner; rounds add one per 25 ps missing
+set tile_clock_delay_step_ps 25
+set register_vt_dont_use {*DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL *DHL*_ASAP7_75t_R *DHL*_ASAP7_75t_SL *DLL*_ASAP7_75t_R *DLL*_ASAP7_75t_SL}
+set port_register_spread_ps 30
+set tile_clock_tolerance_ps 30
+set hold_margin_ps 10
+set hold_buffer_percent 40
+
+# routing
+# M7 is the only layer over the monitor, so signals and clocks may use it
+# everywhere; M8 and M9 carry the grid.
+set signal_layers M2-M7
+set clock_layers M2-M7
+set route_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+set route_iterations 64
+
+# Registers on the request and result port paths, as instances
+proc port_registers {} {
+  set pins [concat \
+    [get_fanout -flat -endpoints_only -from [get_ports {req*_valid req*_ipv6 req*_vpc* req*_addr* req*_tag*}]] \
+    [get_fanin -flat -startpoints_only -to [get_ports {req*_ready res*}]]]
+  set registers {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash < 0} {
+      continue
+    }
+    set instance [string range $name 0 [expr {$slash - 1}]]
+    if {![string match ICG* [get_property [get_cells $instance] ref_name]] && [llength [get_pins -quiet $instance/CLK]]} {
+      dict set registers $instance 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Clock arrival at each port register, midway between early and late as
+# sign-off measures it, and the spread at every corner. Writes a report and
+# returns {corner spread ...} in ps.
+proc port_register_spread {file} {
+  report_worst_slack -max > /dev/null
+  set arrivals {}
+  foreach name [port_registers] {
+    set pin [get_pins $name/CLK]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $times core_clk]} {
+      dict for {corner seconds} [dict get $times core_clk] {
+        dict lappend arrivals $corner [list [expr {$seconds * 1e12}] $name]
+      }
+    }
+  }
+  set handle [open $file w]
+  set spreads {}
+  dict for {corner list} $arrivals {
+    set sorted [lsort -real -index 0 $list]
+    set first [lindex $sorted 0]
+    set last [lindex $sorted end]
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $list {lindex $item 0}]] / [llength $list]}]
+    set spread [expr {[lindex $last 0] - [lindex $first 0]}]
+    dict set spreads $corner $spread
+    puts $handle [format "%-6s %4d registers  mean %7.1f ps  spread %6.1f ps" $corner [llength $list] $mean $spread]
+    puts $handle [format "       earliest %7.1f ps  %s" {*}$first]
+    puts $handle [format "       latest   %7.1f ps  %s" {*}$last]
+  }
+  close $handle
+  return $spreads
+}
+
+
+# The tile's registers see its clock pin's arrival plus the tile's own
+# insertion delay, taken midway between the view's early and late tree paths.
+proc tile_insertion_ps {file clock} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$clock\")" $text]
+  set text [string range $text $start end]
+  set delays {}
+  foreach side {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $side]
+    if {![regexp $pattern $text -> value]} {
+      error "no $side clock tree path for $clock in $file"
+    }
+    lappend delays $value
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+# Offset of each tile's registers from the mean arrival at the top's own
+# registers, in ps, at one corner: {tile offset ...}
+proc tile_clock_offsets {clock corner view} {
+  report_worst_slack -max > /dev/null
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [expr {[dict get $means $corner] * 1e12}]
+  set insertion [tile_insertion_ps $view $clock]
+  set offsets {}
+  for {set tile 0} {$tile < 8} {incr tile} {
+    set pin [get_pins u_tile$tile/$clock]
+    set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner] * 1e12}]
+    dict set offsets $tile [expr {$arrival + $insertion - $mean}]
+  }
+  return [list $mean $insertion $offsets]
+}
+
+# Each tile's registers against the mean arrival at the top's own registers,
+# at both corners. Writes a report and returns {clock worst ...}, in ps.
+proc tile_clock_balance {file} {
+  global tile_liberty tile_liberty_fast
+  set handle [open $file w]
+  set result {}
+  foreach clock {core_clk ring_clk} {
+    set worst 0.0
+    foreach {corner view} [list slow $tile_liberty fast $tile_liberty_fast] {
+      lassign [tile_clock_offsets $clock $corner $view] mean insertion offsets
+      puts $handle [format "%-9s %-5s top registers %7.1f ps, tile insertion %6.1f ps" $clock $corner $mean $insertion]
+      dict for {tile offset} $offsets {
+        if {abs($offset) > abs($worst)} {
+          set worst $offset
+        }
+        puts $handle [format "          u_tile%d registers %7.1f ps, offset %+6.1f ps" $tile [expr {$mean + $offset}] $offset]
+      }
+    }
+    dict set result $clock $worst
+  }
+  close $handle
+  return $result
+}

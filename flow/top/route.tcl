@@ -1,0 +1,20 @@
+# lpm_cluster detailed route
+
+source flow/common.tcl
+source flow/top/settings.tcl
+source flow/top/backend.tcl
+
+load_stage grt
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set violations [drt::detailed_route_num_drvs]
+check_result router_violations [expr {$violations == 0}] "$violations violations after the last iteration"
+
+# The kit has no antenna rules, and the tile's abstract carries no antenna
+# values either, so this reads zero unless the technology LEF changes.
+set antenna_nets [check_antennas -report_file $reports/route_antenna.rpt]
+check_result antennas [expr {$antenna_nets == 0}] "$antenna_nets nets over the antenna ratio"
+
+finish_checks route
+write_db $build/route.odb
