@@ -161,7 +161,7 @@ $(BUILD)/lpm_tile/final.gds: $(BUILD)/lpm_tile/gds.hash
 
 # Hand-off views. Each timing view is written in a session of its own corner, since a
 # session with several corners gives every view the slow clock-to-output.
-$(eval $(call stage_hash,lpm_tile,abstract,$(call OPENROAD_INPUTS,lpm_tile) flow/abstract.tcl $(BUILD)/lpm_tile/final.odb))
+$(eval $(call stage_hash,lpm_tile,abstract,$(call OPENROAD_INPUTS,lpm_tile) flow/abstract.tcl flow/final_checks.tcl $(BUILD)/lpm_tile/final.odb))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call stage_hash,lpm_tile,views_$(corner),$(call OPENROAD_INPUTS,lpm_tile) flow/views.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/final.odb)))
 
 $(BUILD)/lpm_tile/views/lpm_tile.lef: $(BUILD)/lpm_tile/abstract.hash | $(LIB_DIR)/.done

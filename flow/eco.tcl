@@ -18,7 +18,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $renamed nets renamed apart from their instances"
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach pattern $dont_use {
   set_dont_use [get_lib_cells $pattern]
 }
@@ -42,42 +41,69 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   exit
 }
 
-# Remember every instance and where it is, so that the changed nets can be found.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Hold is mended by moving data-path cells to RVT, which has the same footprint as LVT
+# and SLVT, so no wire changes. A routed ECO with new buffers made the router start
+# over on every net here (over 500,000 violations in its first pass).
+proc slower_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster ${stem}R]
 }
 
-# repair, with the router's wires kept for everything untouched
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
-detailed_placement
-
-# Nets of new, resized or moved cells lose their wires and are routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+set swapped {}
+set eco_rounds 6
+set eco_paths 500
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {[slower_master [$master getName]] ne "NULL" && [slower_master [$master getName]] ne ""} {
+        dict set candidates [$inst getName] $inst
       }
     }
   }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {![dict size $candidates]} {
+    break
   }
+  set this_round {}
+  dict for {name inst} $candidates {
+    set old [$inst getMaster]
+    $inst swapMaster [slower_master [$old getName]]
+    lappend this_round [list $inst $old]
+  }
+  # A round that costs setup is taken back.
+  if {[sta::worst_slack_cmd max] < 0} {
+    foreach entry $this_round {
+      lassign $entry inst old
+      $inst swapMaster $old
+    }
+    puts "eco: round $round taken back, it failed setup"
+    break
+  }
+  lappend swapped {*}$this_round
+  puts [format "eco: round %d, %d cells to RVT, hold %.1f ps, setup %.1f ps" $round [llength $this_round] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.drc
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-set violations [drt::detailed_route_num_drvs]
-check_result router_violations [expr {$violations == 0}] "$violations violations after the ECO route"
+
+set handle [open $reports/eco_swaps.rpt w]
+foreach entry $swapped {
+  lassign $entry inst old
+  puts $handle "[$inst getName] [$old getName] -> [[$inst getMaster] getName]"
+}
+close $handle
+report_worst_slack -max > $reports/eco_after.rpt
+report_worst_slack -min >> $reports/eco_after.rpt
+report_tns >> $reports/eco_after.rpt
+puts [format "eco: %d cells moved to RVT, worst hold %.1f ps" [llength $swapped] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 set failed [catch {check_placement -verbose -report_file_name $reports/eco_legality.rpt} message]
 check_result placement_legal [expr {!$failed}] [expr {$failed ? $message : "every cell on a legal site"}]

@@ -1,4 +1,24 @@
-# Checks of a finished level
+# Fill and checks of a finished level
+
+# Each threshold voltage needs fillers of its own implant.
+set all_fill_cells {}
+foreach vt $vt_list {
+  lappend all_fill_cells FILLERxp5_ASAP7_75t_[vt_tag $vt] FILLER_ASAP7_75t_[vt_tag $vt]
+}
+
+# Timing repair may resize a flop or latch into another threshold voltage. The LVT twin
+# has the same footprint, so it goes back in place without new wires.
+proc restore_sequential_lvt {} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^((SDF|DFF|DLL|DHL).*_ASAP7_75t_)(R|SL)$} $master -> stem]} {
+      $inst swapMaster [[ord::get_db] findMaster ${stem}L]
+      incr swapped
+    }
+  }
+  return $swapped
+}
 
 # flops, latches and clock buffers in LVT
 proc check_sequential_vt {} {

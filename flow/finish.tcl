@@ -5,22 +5,25 @@ source flow/final_checks.tcl
 
 load_stage eco {slow fast}
 
+# Fillers are left out of the count.
+report_vt_share $reports/final_vt.rpt
+
 # fill
-filler_placement $fill_cells
+filler_placement $all_fill_cells
 global_connect
 set failed [catch {check_placement -verbose -report_file_name $reports/final_legality.rpt} message]
 check_result placement_legal [expr {!$failed}] [expr {$failed ? $message : "every cell on a legal site"}]
 check_macros
 check_supply_pins
-report_vt_share $reports/final_vt.rpt
 
+puts "finish: [restore_sequential_lvt] flops and latches back to LVT"
 check_sequential_vt
 
 # Database and DEF go out ahead of extraction, which drops the router's patches.
 finish_checks final
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog $build/final.v
+write_verilog -remove_cells $all_fill_cells $build/final.v
 
 # extracted timing, one SPEF for every corner since the kit has one set of rules
 extract_parasitics -ext_model_file $rcx_rules
