@@ -45,7 +45,7 @@ gds-tile: $(BUILD)/lpm_tile/final.gds
 views-tile: $(TILE_VIEWS)
 
 # the tile from RTL to GDS and its hand-off views
-tile: report-tile gds-tile views-tile
+tile: report-tile gds-tile views-tile $(BUILD)/lpm_tile/reports/final.png
 synth-top: $(BUILD)/lpm_cluster/synth.v
 
 # synthesis through global placement of the tile, from an empty build folder in CI
@@ -149,6 +149,12 @@ $(BUILD)/lpm_tile/eco.odb: $(BUILD)/lpm_tile/eco.hash | $(LIB_DIR)/.done
 
 $(BUILD)/lpm_tile/final.odb: $(BUILD)/lpm_tile/finish.hash | $(LIB_DIR)/.done
 	$(call run_openroad,lpm_tile,finish)
+
+# picture of the routed tile
+$(eval $(call stage_hash,lpm_tile,final_report,flow/common.tcl flow/final_report.tcl $(BUILD)/lpm_tile/final.odb))
+
+$(BUILD)/lpm_tile/reports/final.png: $(BUILD)/lpm_tile/final_report.hash
+	$(call run_openroad,lpm_tile,final_report)
 
 # layout stream, merged with the cells' own GDS
 $(BUILD)/lpm_tile/final.def: $(BUILD)/lpm_tile/final.odb ;

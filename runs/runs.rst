@@ -14,6 +14,9 @@ run    level        commit     stage reached    WNS      TNS        hold   overf
 4      lpm_tile     055f894    global route     -89.8    -198.6     -3.6   0         not run   14,702 um2, 56%     tile-backend.rst
 5      lpm_cluster  055f894    placement        -318.6   -9,325.7   +40.4  0 (est.)  not run   222,860 um2, 64%    top-placement.rst
 6      lpm_cluster  2587a68    placement        -96.4    -425       +40.4  0 (est.)  not run   not recorded        top-placement.rst
+7      lpm_tile     9f92ee0    clock tree       +9.2     0          +6.1   n/a       not run   not recorded        tile-backend.rst
+8      lpm_tile     9f92ee0    global route     -7.2     -9.0       +5.5   0         not run   not recorded        tile-backend.rst
+9      lpm_tile     40988b5    finish           +13.9    0          +5.4   0         0 (DRT)   14,650 um2, 56%     tile-backend.rst
 =====  ===========  =========  ===============  =======  =========  =====  ========  ========  ==================  ==================
 
 Run 1 is at ``LEVELS`` = 8, every later run at ``LEVELS`` = 10. The tile's

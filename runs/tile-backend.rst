@@ -77,6 +77,47 @@ The four endpoints still failing after global route are walk registers of
 levels 0, 1 and 6 (worst ``g_level[1].u_level.node_exit_sum[37]``, -7.2 ps).
 They are left to the ECO stage on the routed database.
 
+Detailed route, ECO and finish
+------------------------------
+
+Detailed routing of the second pass (commit 9f92ee0) took 52.7 minutes on
+8 threads and ended clean in its fifth pass::
+
+  0th pass  8,466 violations      1st  1,171      2nd  915      3rd  20      4th  0
+
+With the layer adjustments the first pass left 8,466 violations, against
+9,668, and the whole route took 53 minutes where the first pass had not
+finished after 95. Extracted, the routed tile met setup by 13.9 ps at SS and
+missed hold by 5.5 ps at FF on 93 endpoints.
+
+The first ECO inserted 43 hold buffers and routed the 301 touched nets again.
+The router then treated every net as new and its first pass ended with over
+700,000 violations, so that run was stopped. The ECO stage (commit 40988b5)
+now only moves data-path cells of failing hold paths to RVT, which keeps the
+footprint and the wires. It found one such cell; the other cells on those
+paths were RVT already, and hold stayed at -2.4 ps. The finish stage then put
+back in LVT a lockup latch that repair had resized to ``DLLx2_ASAP7_75t_R``,
+which moved the worst hold path, and the final extraction reads::
+
+  worst slack max 13.92      (SS)
+  worst slack min  5.36      (FF)
+  Design area 14650 um^2 56% utilization.
+
+=====================================  ================
+final tile                             commit 40988b5
+=====================================  ================
+setup, SS                              +13.9 ps
+hold, FF                               +5.4 ps
+router violations                      0
+cells, SLVT share                      24,011, 4.9%
+core_clk insertion, both corners       154 to 400 ps
+ring_clk insertion, both corners       92 to 199 ps
+detailed route, 8 threads              52.7 min
+=====================================  ================
+
+.. image:: lpm_tile_routed.png
+   :width: 260
+
 First pass, not reached
 -----------------------
 

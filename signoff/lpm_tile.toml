@@ -53,3 +53,18 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from core_clk to ring_clk, added with the chains"
+
+[[allow]]
+what = "constant_output"
+names = ["res_status[1]"]
+reason = "a tile answers a lookup with status 0 (hit) or 1 (miss); 2 and 3 are never produced"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "kept with the scan ports of the tile's interface; the reset bypass that test_mode drives sits in the top's synchronizers"
