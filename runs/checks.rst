@@ -20,7 +20,23 @@ scripts/ir_sites.py             8,000 lookups per 1,000 cycles at activity 1.0  
 scripts/flat_timing.tcl         missing netlists and parasitics, in all four mode and      exit 1
                                 corner combinations
 flow/gds.py                     a cell with no layout                                      exit 1, the cell named
+tile clock tree stage           the first SRAM clock chains, with 35 ps taken for the      ``sram_clock_alignment`` failed: level 3's
+(``sram_clock_alignment``)      chain's last stage                                         SRAM +30.7 ps from its target (limit 24)
+finish stage                    the routed tile with a lockup latch resized to             ``sequential_clock_lvt`` failed, the latch
+(``sequential_clock_lvt``)      ``DLLx2_ASAP7_75t_R``                                      named
+scripts/figures.py              a missing area report; an SLVT share of 36.4%              exit 1 each, the file or the share named
+scripts/scan_shift.py           two flops' scan inputs swapped; one flop's scan enable     exit 1 each: wrong chain lengths and 28
+                                left open (tile and top); chain 0 reported as 664 flops    flops on no chain; 257 unknown bits; 63
+                                                                                           wrong bits; report and netlist disagree
+scripts/reset_x.py              the tile queue's ``hold_valid`` reset removed              exit 1, the queue state and ``res0_valid``
+                                                                                           unknown after reset
 ==============================  =========================================================  ==============================================
 
+The bad-input runs of the two simulations can be repeated with ``make
+scan-shift-bad`` and ``make reset-x-bad``, which pass only when each planted
+fault is caught. The reset run also failed once on the design itself: the
+ring master's ``ring_out_first`` and ``ring_out_last`` had no reset and were
+unknown after it, which commit 5adf4a5 mended.
+
 Not yet seen failing: the global-route overflow check and the router-violation
-check of the tile's back end.
+check of the back end.

@@ -33,6 +33,9 @@ signoff_step() {
 # reference model
 step model python3 -m unittest tests.test_model
 
+# four-state reset run of the RTL
+step reset-x make reset-x-rtl
+
 # tile flow through placement, beside the bench
 taskset -c 0-3 make ci-flow THREADS=4 > build/ci/flow.log 2>&1 &
 flow_pid=$!
