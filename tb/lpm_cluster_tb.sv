@@ -456,8 +456,11 @@ module lpm_cluster_tb;
     else core_low_edges = core_low_edges + 1;
 
     for (int p = 0; p < PORTS; p++) begin
-      if (res_valid[p] === 1'b1) check_result(p, res_tag[p], res_status[p], res_nexthop[p]);
-      else if (outputs_armed && res_valid[p] !== 1'b0) fail($sformatf("res%0d_valid is unknown", p));
+      // Registers take their reset only on a clock edge, so a netlist from a random start
+      // can show a result in the first edges of reset.
+      if (res_valid[p] === 1'b1 && (core_rst_n === 1'b1 || core_low_edges > CORE_GRACE))
+        check_result(p, res_tag[p], res_status[p], res_nexthop[p]);
+      else if (outputs_armed && res_valid[p] !== 1'b0 && res_valid[p] !== 1'b1) fail($sformatf("res%0d_valid is unknown", p));
 
       if (outputs_armed && req_ready[p] !== 1'b0 && req_ready[p] !== 1'b1) fail($sformatf("req%0d_ready is unknown", p));
       if (req_ready[p] === 1'b1) begin
@@ -842,7 +845,7 @@ module lpm_cluster_tb;
     rx_prev_stalled = (ring_out_valid === 1'b1 && !ring_out_ready);
     rx_prev_flit = {ring_out_first, ring_out_last, ring_out_data};
 
-    if (ring_out_valid === 1'b1 && ring_out_ready) begin
+    if (ring_out_valid === 1'b1 && ring_out_ready && !(pin_low && ring_low_edges <= RING_GRACE)) begin
       rx_received++;
       if (ring_out_first === 1'b1) begin
         if (rx_count > 0 && rx_epoch == ring_epoch) fail("ring_out started a packet inside another");
