@@ -131,7 +131,8 @@ $(BUILD)/lpm_tile/reports/place.png: $(BUILD)/lpm_tile/place_report.hash | $(LIB
 $(eval $(call stage_hash,lpm_tile,cts,$(call OPENROAD_INPUTS,lpm_tile) flow/cts.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/place.odb))
 $(eval $(call stage_hash,lpm_tile,grt,$(call OPENROAD_INPUTS,lpm_tile) flow/grt.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/cts.odb))
 $(eval $(call stage_hash,lpm_tile,route,$(call OPENROAD_INPUTS,lpm_tile) flow/route.tcl $(BUILD)/lpm_tile/grt.odb))
-$(eval $(call stage_hash,lpm_tile,eco,$(call OPENROAD_INPUTS,lpm_tile) flow/eco.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/route.odb))
+$(eval $(call stage_hash,lpm_tile,extract,$(call OPENROAD_INPUTS,lpm_tile) flow/extract.tcl flow/final_checks.tcl $(BUILD)/lpm_tile/route.odb))
+$(eval $(call stage_hash,lpm_tile,eco,$(call OPENROAD_INPUTS,lpm_tile) flow/eco.tcl flow/final_checks.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/route.odb $(BUILD)/lpm_tile/route.spef))
 $(eval $(call stage_hash,lpm_tile,finish,$(call OPENROAD_INPUTS,lpm_tile) flow/finish.tcl flow/final_checks.tcl $(SDC_lpm_tile) $(BUILD)/lpm_tile/eco.odb))
 
 $(BUILD)/lpm_tile/cts.odb: $(BUILD)/lpm_tile/cts.hash | $(LIB_DIR)/.done
@@ -143,7 +144,10 @@ $(BUILD)/lpm_tile/grt.odb: $(BUILD)/lpm_tile/grt.hash | $(LIB_DIR)/.done
 $(BUILD)/lpm_tile/route.odb: $(BUILD)/lpm_tile/route.hash | $(LIB_DIR)/.done
 	$(call run_openroad,lpm_tile,route,,,$(ROUTE_THREADS),$(ROUTE_PIN))
 
-# timing repair on extracted parasitics, routed again where it changed cells
+$(BUILD)/lpm_tile/route.spef: $(BUILD)/lpm_tile/extract.hash | $(LIB_DIR)/.done
+	$(call run_openroad,lpm_tile,extract)
+
+# hold repair on extracted parasitics, without new wires
 $(BUILD)/lpm_tile/eco.odb: $(BUILD)/lpm_tile/eco.hash | $(LIB_DIR)/.done
 	$(call run_openroad,lpm_tile,eco,,,$(ROUTE_THREADS),$(ROUTE_PIN))
 

@@ -1,22 +1,12 @@
 # Timing ECO on the routed database, with extracted parasitics at both corners
 
 source flow/common.tcl
+source flow/final_checks.tcl
 
 load_stage route {slow fast}
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
-
-# Placement names each lockup latch and its output net alike, which a Verilog netlist
-# can't hold, so the nets take a suffix.
-set renamed 0
-foreach inst [$block getInsts] {
-  set net [$block findNet [$inst getName]]
-  if {$net ne "NULL"} {
-    $net rename "[$inst getName]_q"
-    incr renamed
-  }
-}
-puts "eco: $renamed nets renamed apart from their instances"
+puts "eco: [rename_instance_nets] nets renamed apart from their instances"
 
 foreach pattern $dont_use {
   set_dont_use [get_lib_cells $pattern]
@@ -24,10 +14,10 @@ foreach pattern $dont_use {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco_before.spef
+# Parasitics come from a session of their own, since extract_parasitics drops the
+# router's patches from the database it runs on.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco_before.spef
+  read_spef -corner $corner $build/route.spef
 }
 report_worst_slack -max > $reports/eco_before.rpt
 report_worst_slack -min >> $reports/eco_before.rpt

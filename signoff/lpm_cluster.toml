@@ -126,3 +126,10 @@ reason = "tile number written into the shard map, held with the request. An entr
 scheme = "qualified"
 from = ["map_rdata[*]_DFFHQNx1_ASAP7_75t_L_D"]
 reason = "shard map read result, captured on map_start before the acknowledge rises and held until the next access. The ring master loads it into word 0 only in MAP on the synchronized acknowledge. Words 1 to 3 share the mux in RTL but are never loaded in MAP"
+
+# The sustained run at the signed-off ring period: table loads then take the
+# real 10 ns per ring cycle instead of the bench's faster preload clock.
+[power]
+workload = "test=workload +load_ring_ns=10"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"

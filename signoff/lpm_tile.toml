@@ -150,3 +150,10 @@ reason = "write data, held with the request. A bank takes it only when its ring 
 scheme = "qualified"
 from = ["u_ring_access.read_word[*]_DFFHQNx1_ASAP7_75t_L_D"]
 reason = "read data, captured before the acknowledge rises and held until the next access. The ring node's output buffer loads it only in the response state, which it enters on the synchronized acknowledge"
+
+# The sustained run at the signed-off ring period: table loads then take the
+# real 10 ns per ring cycle instead of the bench's faster preload clock.
+[power]
+workload = "test=workload +load_ring_ns=10"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"

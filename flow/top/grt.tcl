@@ -32,11 +32,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $reports/grt_before_repair.rpt
 report_worst_slack -min >> $reports/grt_before_repair.rpt
 
-# repair on global-route parasitics
+# design rules and hold on global-route parasitics, as in the tree stage
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_incremental.drc
 
