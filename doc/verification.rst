@@ -259,47 +259,45 @@ run yet.
    * - item
      - result
    * - model tests
-     - not recorded yet
+     - 44 tests pass (CI)
    * - bench runs on RTL at ``LEVELS`` = 10
-     - all 11 runs of the list at the time passed (bench at commit
-       b769ad3). The ``random`` run and the larger ``prefixes`` case have
-       no recorded result yet.
+     - all 12 runs pass in the tile's sign-off run (commit d7b5d36)
    * - ``latency_cycles``
-     - 44, against a limit of 47 (bench at commit b769ad3)
+     - 44, against a limit of 47 (tile sign-off run, commit d7b5d36)
    * - ``lookups_per_kcycle``
-     - 3,915, against a goal of 3,800 (bench at commit b769ad3)
-   * - mutants
-     - 19 of 30 caught over all modules at ``LEVELS`` = 8, below the bar
-       of 26, with the control bar met. The survivors sit in node-walk
-       logic of single tile and level instances, a shard map entry and a
-       hash bit that the vectors never reach. The check has not been
-       repeated since the ``random`` run was added.
-   * - early sign-off (``sdc``, ``constrained``, ``exceptions``, ``taps``)
-     - pass on the placed tile and on the top's netlist (commit 8bdf7c9)
-   * - tile placement at ``LEVELS`` = 10
-     - worst setup slack +8.4 ps, hold +11.2 ps, no overflow, with ideal
-       clocks (runs/tile-placement.rst)
-   * - SLVT share
-     - tile 4.7% at placement (runs/tile-placement.rst), top not measured
+     - 3,893, against a goal of 3,800 (tile sign-off run, commit d7b5d36)
    * - coverage
-     - not run
+     - 97.8% of lines and 91.7% of branches over the tile's RTL, 98.2% and
+       94.3% over the cluster's (tile sign-off run, commit d7b5d36; the
+       cluster's from the coverage run at commit 2bee123)
+   * - mutants
+     - 86.7% of 30 and 95% of 20 in control logic at the tile (bars 85%
+       and 70%), tile sign-off run, commit d7b5d36
    * - gate-level simulation
-     - not run
-   * - equivalence
-     - not run
-   * - clock-domain crossings
-     - not run
-   * - clock tree, routing and every later step (parasitics, DRC, LVS)
-     - not run for either level
-   * - IR at eight sites, worst site and rail
-     - not run
+     - every run passes on the tile's synthesized and final netlists from
+       three random starts and from all ones (commit d7b5d36). The first run
+       failed from every start: the bench took a result in the first edges
+       of reset, which commit cd476ff corrected in the bench.
+   * - equivalence, RTL match, structure, crossings
+     - pass on the routed tile (commit d7b5d36)
+   * - tile layout (placement, routing, grid, macros, DRC, LVS)
+     - pass (commit d7b5d36)
+   * - tile timing
+     - setup +13.9 ps at SS; hold +5.5 ps at FF in func, but -152.7 ps at SS
+       in shift on the SRAM write-data pins (see the pending list)
+   * - SLVT share
+     - tile 4.9%, top 2.0% (finish reports)
    * - scan shift simulation
-     - not run
+     - all 8 chains of the final tile netlist pass (662 and 663 flops,
+       chain 7 with a lockup latch); the cluster's 68 chains pass on the placed netlists, not yet on the routed top
    * - four-state reset simulation
-     - not run
+     - passes on the RTL in every release order and on the synthesized
+       netlists of both levels, after commit 5adf4a5
+   * - IR at eight sites, worst site and rail
+     - not run on the routed top; the tile's own share is 0.505% on VSS and passes on VDD (tile sign-off run)
    * - flat timing, worst setup and hold slack
-     - not run
+     - not run, since the top has no routed netlist or parasitics yet
    * - ``signoff run`` verdict, ``lpm_tile``
-     - not run
+     - FAIL at commit d7b5d36, 23 checks passed; ir, slack, clocks and electrical failed, each listed in ``signoff/pending`` (runs/tile-signoff.rst)
    * - ``signoff run`` verdict, ``lpm_cluster``
-     - not run
+     - not run; the top reached global routing (runs/top-backend.rst)

@@ -5,21 +5,26 @@ One row for each run that decided something. Slack is the worst at SS for
 setup and at FF for hold once the tree is built (ideal clocks before it), in
 ps. Area is the design area that OpenROAD reports, SRAMs and tiles included.
 
-=====  ===========  =========  ===============  =======  =========  =====  ========  ========  ==================  ==================
-run    level        commit     stage reached    WNS      TNS        hold   overflow  DRC       area                record
-=====  ===========  =========  ===============  =======  =========  =====  ========  ========  ==================  ==================
-1      lpm_tile     57cd19a    placement        +22.3    0          +11.2  0 (est.)  not run   12,235 um2, 54%     tile-placement.rst
-2      lpm_tile     b769ad3    placement        +8.4     0          +11.2  0 (est.)  not run   14,269 um2, 54%     tile-placement.rst
-3      lpm_tile     055f894    clock tree       -35.8    -35.8      +7.6   n/a       not run   14,636 um2, 56%     tile-backend.rst
-4      lpm_tile     055f894    global route     -89.8    -198.6     -3.6   0         not run   14,702 um2, 56%     tile-backend.rst
-5      lpm_cluster  055f894    placement        -318.6   -9,325.7   +40.4  0 (est.)  not run   222,860 um2, 64%    top-placement.rst
-6      lpm_cluster  2587a68    placement        -96.4    -425       +40.4  0 (est.)  not run   not recorded        top-placement.rst
-7      lpm_tile     9f92ee0    clock tree       +9.2     0          +6.1   n/a       not run   not recorded        tile-backend.rst
-8      lpm_tile     9f92ee0    global route     -7.2     -9.0       +5.5   0         not run   not recorded        tile-backend.rst
-9      lpm_tile     40988b5    finish           +13.9    0          +5.4   0         0 (DRT)   14,650 um2, 56%     tile-backend.rst
-=====  ===========  =========  ===============  =======  =========  =====  ========  ========  ==================  ==================
+=====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
+run    level        commit     stage reached    WNS      TNS        hold     overflow  DRC       area                record
+=====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
+1      lpm_tile     57cd19a    placement        +22.3    0          +11.2    0 (est.)  not run   12,235 um2, 54%     tile-placement.rst
+2      lpm_tile     b769ad3    placement        +8.4     0          +11.2    0 (est.)  not run   14,269 um2, 54%     tile-placement.rst
+3      lpm_tile     055f894    clock tree       -35.8    -35.8      +7.6     n/a       not run   14,636 um2, 56%     tile-backend.rst
+4      lpm_tile     055f894    global route     -89.8    -198.6     -3.6     0         not run   14,702 um2, 56%     tile-backend.rst
+5      lpm_cluster  055f894    placement        -318.6   -9,325.7   +40.4    0 (est.)  not run   222,860 um2, 64%    top-placement.rst
+6      lpm_cluster  2587a68    placement        -96.4    -425       +40.4    0 (est.)  not run   not recorded        top-placement.rst
+7      lpm_tile     9f92ee0    clock tree       +9.2     0          +6.1     n/a       not run   not recorded        tile-backend.rst
+8      lpm_tile     9f92ee0    global route     -7.2     -9.0       +5.5     0         not run   not recorded        tile-backend.rst
+9      lpm_tile     40988b5    finish           +13.9    0          +5.4     0         0 (DRT)   14,650 um2, 56%     tile-backend.rst
+10     lpm_tile     d7b5d36    sign-off         +13.9    0          -152.7   0         0         27,053 um2 die      tile-signoff.rst
+11     lpm_cluster  d7b5d36    placement        -9.2     -26.5      +40.9    0 (est.)  not run   not recorded        top-backend.rst
+12     lpm_cluster  d7b5d36    global route     -516.9   -114,763   -41.4    0         not run   222,225 um2, 64%    top-backend.rst
+=====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
 
-Run 1 is at ``LEVELS`` = 8, every later run at ``LEVELS`` = 10. The tile's
+Run 1 is at ``LEVELS`` = 8, every later run at ``LEVELS`` = 10. Run 10's
+hold is in scan shift; functional hold is +5.5 ps at FF. Runs 11 and 12 use
+the routed tile's views. The tile's
 first detailed route (after run 4) was still in its optimization passes when
 this table was written, so it has no row. Runs 5 and 6 used stand-in tile views
 with a scratch clock tree, not routed ones. Run 5's failing endpoints were all

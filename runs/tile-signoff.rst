@@ -1,0 +1,52 @@
+Tile sign-off run
+=================
+
+The first complete ``signoff run signoff/lpm_tile.toml --record`` ran on the
+routed tile of commit d7b5d36 (4 cores, 51 minutes). It ended::
+
+  SIGNOFF FAIL lpm_tile (not signed off): 23 passed; failed: ir, slack, clocks,
+  electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every failure now stands in ``signoff/pending`` with its figure; the pending
+list was written after the run, so the run itself still reads FAIL. The run's
+figures went to ``runs/signoff.csv``.
+
+===========  ==================================================================
+check        result
+===========  ==================================================================
+function     lock, design, bench (12 runs), coverage (97.8% of lines, 91.7% of
+             branches), mutants (86.7% of 30, 95% of 20 in control) and
+             gate simulation on both netlists from four starts pass
+logic        size (19,084 cells against 56,000), equivalence, RTL match,
+             structure and crossings (2,420, every one under a listed scheme)
+             pass
+layout       placement, macros, grid, routing, DRC (0 violations) and LVS pass;
+             IR fails on VSS by 0.005 points
+timing       corners, parasitics, sdc, constrained and exceptions pass; slack,
+             clocks and electrical fail as below
+===========  ==================================================================
+
+The misses::
+
+  fail drop/VSS: 0.50543 % (at most 0.5), 3.54 mV at clkbuf_3_5_0_core_clk_regs (29.97, 132.84)
+  fail hold/shift/SS: -0.15274 ns (at least 0), access_wdata[93]_..._QN/QN to u_bucket.u_bank1.u_ram/wd_in[93]; 467 of 11759 endpoints miss
+  fail slew/func/TT: 67.706 ps (at most 60), g_level[3].u_level.out_meta[2]_DFFHQNx1_ASAP7_75t_L_D/CLK; 11 of 5301 pins over
+  fail slew/func/SS: 2 pins over; worst g_level[4].u_level.read_meta[0]_INVx1_ASAP7_75t_R_Y/A 0.3229 ns (at most 0.32)
+
+Functional timing closes at every corner: setup +13.9 ps at SS and hold
++5.5 ps at FF, +25.1 ps at SS. The hold miss is in scan shift only, where both
+clocks run from one tester clock and the ring-side write data reaches the SRAM
+data pins about 150 ps before the SRAM clock. The tree stage repairs shift hold
+with the enables held, but it left these SRAM pins. Hold buffers on the routed
+tile would need the router's ECO, which started over on every net here (see
+the back-end record), so the next pass must repair them before routing.
+
+The power of the sustained workload, with the table loads at the real 10 ns
+ring period, is 47.0 mW for one tile. IR drop on VDD passes; VSS reads 0.505%
+against the tile's 0.5% share, so the grid straps need a little more metal.
+
+An earlier run, on the database whose patches extraction had dropped, failed
+routing (about 20,000 markers) and LVS (five wires missing from the GDS) as
+well, which commit d7b5d36 mended. It also showed the bench's first gate-level
+failure, a result taken in the first edges of reset from a random start, which
+commit cd476ff mended in the bench.

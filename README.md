@@ -10,48 +10,79 @@ through `LEVELS` = 10 node levels, one lookup per cycle, with 13 SRAMs. Tables
 are written over a 100 MHz control ring. The design is in ASAP7 at 1.0 GHz
 (SS, 0.63 V, 100 C).
 
-<img src="runs/lpm_tile_placed.png" width="210" alt="placed lpm_tile: bucket banks, ten node levels and the next-hop bank in read order, pins on the west edge">
+<img src="runs/lpm_tile_routed.png" width="210" alt="routed lpm_tile: bucket banks, ten node levels and the next-hop bank, pins on the west edge">
 
-The placed tile (commit b769ad3, `runs/lpm_tile_placed.png`): bucket banks in the first column, node levels
-0 to 3 down, 4 to 7 up, 8 and 9 and the next-hop bank down, all pins on the
-west edge that faces the spine.
+The routed tile (commit d7b5d36, `runs/lpm_tile_routed.png`): bucket banks in
+the first column, node levels 0 to 3 down, 4 to 7 up, 8 and 9 and the
+next-hop bank down, all pins on the west edge that faces the spine.
 
-**The design is not signed off.** No level has been through a complete
-`signoff run` yet. What has passed is the cluster's lock, design, bench and
-mutant checks and the early sign-off (constraints, exceptions, taps) of both
-levels; the tile has reached global routing and the top placement.
+**The design is not signed off.** The tile has had its first complete
+`signoff run` (runs/tile-signoff.rst): 23 checks pass, and IR on VSS, hold in
+scan shift, clock slew at TT and two data slews fail, each listed in
+`signoff/pending` with its figure. The cluster's top has been placed, given its
+clock trees and globally routed with the routed tile's views, but it misses
+setup by 517 ps and hold by 41 ps at global route (runs/top-backend.rst), and it
+has no GDS or sign-off run yet.
+
+## Outlines
+
+At the 53% starting utilization the outlines are:
+
+| level | die | area | from |
+|---|---|---|---|
+| `lpm_tile` | 130.464 x 207.360 um | 27,053 um2 | core 128.304 x 205.200 um, 52.9% starting utilization (runs/tile-placement.rst) |
+| `lpm_cluster` | 400 x 900 um | 360,000 um2 | eight tiles in two columns, 9.98 um channels, the spine and the 50 um bump grid (runs/top-placement.rst) |
+
+## RTL freeze
+
+The RTL is frozen at commit 5adf4a5, whose last change reset the ring
+master's `ring_out_first` and `ring_out_last` after the four-state reset
+simulation found them unknown. The tile's sign-off run passed its bench,
+coverage, mutants, gate simulation, equivalence and RTL checks on this RTL.
+From here an RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, hold at FF | placed tile +8.4 ps (ideal clocks); at global route -89.8 ps setup, -3.6 ps hold; detailed route not finished | runs/tile-placement.rst, runs/tile-backend.rst |
-| lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | cluster bench, commit 055f894 |
-| latency at LEVELS = 10 | at most 47 cycles | 44 | cluster bench, commit 055f894 |
-| hot tile | one lookup per cycle | 1,000 per 1,000 cycles | cluster bench, commit 055f894 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off mutant check, commit 055f894 |
-| cells, tile | at most 56,000 | 20,237 and 13 SRAMs at synthesis | runs/levels.rst |
-| cells, top | at most 30,000 | 25,266 at synthesis | runs/levels.rst |
-| cluster size | about 239,000 instances planned | 187,266 at synthesis (corrected in the specification) | runs/levels.rst |
-| tile starting utilization | 53% | 52.9% | runs/tile-placement.rst |
-| channels between tiles | at most 10 um | 9.98 um | runs/top-placement.rst |
-| SLVT share | at most 32% per level | tile 4.7%, top 8.6% | runs/tile-placement.rst, runs/top-placement.rst |
-| scan | 8 balanced chains per tile, 4 in the top | tile 8 chains within one flop, top 4 within one flop | scripts/check_tile_floorplan.tcl, runs/top-placement.rst |
-| static IR at 1.25 x peak | at most 3% per rail | not measured; 2.2% as an estimate on stand-in views, tile share 1.04% against 0.5% | runs/top-placement.rst |
+| core clock, tile | 1.0 GHz at SS, hold at FF | setup +13.9 ps at SS, hold +5.5 ps at FF in func; hold -152.7 ps in shift | tile sign-off run, commit d7b5d36 |
+| core clock, top | 1.0 GHz at SS, hold at FF | -516.9 ps setup, -41.4 ps hold at global route | runs/top-backend.rst |
+| lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | tile sign-off run, commit d7b5d36 |
+| latency at LEVELS = 10 | at most 47 cycles | 44 | tile sign-off run, commit d7b5d36 |
+| hot tile | one lookup per cycle | 1,000 per 1,000 cycles | tile sign-off run, commit d7b5d36 |
+| coverage | 90% of lines and branches | 97.8% and 91.7% (tile), 98.2% and 94.3% (cluster, commit 2bee123) | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% and 95% | tile sign-off run, commit d7b5d36 |
+| cells, tile | at most 56,000 | 19,084 logic cells, 24,011 placed | tile sign-off run |
+| cells, top | at most 30,000 | 25,235 at synthesis, 34,910 placed with buffers | runs/levels.rst, runs/top-backend.rst |
+| tile starting utilization | 53% | 52.9%; 55.6% routed | runs/tile-placement.rst, tile sign-off run |
+| SLVT share | at most 32% per level | tile 4.9%, top 2.0% | finish and global-route reports |
+| scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops, shifted clean on the final netlist; top 1,461 and 1,462 | `make scan-shift-tile`, runs/top-placement.rst |
+| tile power, sustained workload | | 47.0 mW | tile sign-off run |
+| static IR, tile share | at most 0.5% | VDD passes, VSS 0.505% | tile sign-off run |
+| static IR at 1.25 x peak, cluster | at most 3% per rail | not measured on the routed top | |
+| port register spread, top | at most 30 ps | 123.4 ps at SS, 74.5 ps at FF after the tree | runs/top-backend.rst |
 
 ## Open items
 
-- Timing closure of the tile after the clock tree: the SRAM clock pins sit
-  294 ps behind the flops, and hold repair then slows the address paths
-  (runs/tile-backend.rst gives the cause and the next fix).
-- Detailed routing, GDS, the tile's views and everything after them at both
-  levels: DRC, LVS, antennas, extracted timing, power and IR drop, flat timing,
-  gate-level simulation, coverage, equivalence and crossings.
-- The bench runs take 52 s together by sign-off's count on a loaded machine,
-  over the 40 s that keeps gate simulation and mutants fast.
-- The scan shift simulation and the four-state reset simulation are not
-  written yet. The IR and flat-timing scripts exist (scripts/) but have no
-  routed input to run on.
+Each miss of a sign-off check is a row of `signoff/pending` with its figure.
+Beyond those:
+
+- The top's back end is the main open item. Its tree leaves 413 ps of skew
+  between the top's registers, mostly from 313 clock gates (256 in the shard
+  map) on branches the tree builder does not balance. Setup repair at the tree
+  and hold repair at global route made no headway in 15 to 20 minutes, so both
+  were left out of this pass. The top has no detailed route, GDS,
+  views, IR or flat timing yet, and the cluster has no sign-off run.
+- The request and result port registers spread over 123 ps, not within 30 ps
+  on one branch (design review DR-6).
+- The tile's scan-shift hold misses at the SRAM data pins need hold repair
+  before routing; a routed ECO with new buffers made the router start over.
+- The IR script (`make ir-top`) and the flat-timing script (`make
+  flat-timing-top`) wait for the routed top. The scan shift of the cluster's
+  68 chains has run only on the placed netlists.
+- The bench runs took 41 s in all in the tile's sign-off run, just over the
+  40 s that keeps gate simulation and mutants fast.
 - Known weaknesses of the table format (level-0 capacity and the linear VPC
   hash) are listed in the specification and the design review.
 
@@ -78,6 +109,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator 5, KLayou
 Python 3 and the ASAP7 kit with its fakeram macros (found through `$FLOW_HOME`).
 Sign-off is the `signoff` command, which this project needs installed; the
 project writes no sign-off checks of its own beyond those the command leaves out.
+The simulations use Icarus Verilog and Verilator.
 
 ## Commands
 
@@ -85,19 +117,24 @@ The test command that CI runs:
 
     scripts/ci.sh
 
-It runs the model tests, `signoff run signoff/lpm_cluster.toml --only
-lock,design,bench,mutants`, the tile flow through global placement (`make
-ci-flow`), the tile floorplan and scan check, the top's synthesis, and
-`signoff run --early` on the placed tile and on the top's netlist. From an
-empty build folder it took 20 minutes on this machine (15 cores) and ended
-with `7 passed, 0 failed`. runs/checks.rst shows each of the project's own
-checks failing on a bad input.
+It runs the model tests, the four-state reset simulation of the RTL, `signoff
+run signoff/lpm_cluster.toml --only lock,design,bench,mutants`, the tile flow
+through global placement (`make ci-flow`), the tile floorplan and scan check,
+the top's synthesis, and `signoff run --early` on the placed tile and on the
+top's netlist. Coverage, gate simulation and everything after placement are
+left to `make signoff`, which takes hours. runs/checks.rst shows each of the
+project's own checks failing on a bad input.
 
 | command | what it does |
 |---|---|
-| `make place-tile` | tile from RTL through placement |
-| `make tile` | tile to routed GDS and its views |
-| `make synth-top` | the top's synthesis with the tile as a black box |
+| `make signoff` | both levels from RTL to GDS, `signoff run` of the tile and then of the cluster, and the project's own checks; fails if any step failed |
+| `make tile` | tile to routed GDS, its abstract, netlist and one timing view per corner |
+| `make top` | the cluster's top to routed GDS, from the tile's views |
+| `make scan-shift-tile`, `make scan-shift-top` | scan shift simulation through every chain of the final netlists |
+| `make reset-x` | four-state reset simulation of the RTL and of the synthesized netlists |
+| `make ir-top`, `make flat-timing-top` | static IR at the eight tile sites, flat timing of both levels in sta |
+| `make figures` | utilization, SLVT share, clock insertion and skew by level, and the bench's latency and throughput |
+| `make scan-shift-bad`, `make reset-x-bad` | the simulations on planted faults; they pass only when every fault is caught |
 | `python3 -m unittest tests.test_model` | model tests |
 
 `build/` is expected to be a link to a cache folder; the make stages rerun when
