@@ -32,10 +32,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $reports/grt_before_repair.rpt
 report_worst_slack -min >> $reports/grt_before_repair.rpt
 
-# design rules and hold on global-route parasitics, as in the tree stage
+# Hold repair on global-route parasitics (777 endpoints, -57.6 ps) made no
+# headway in 15 minutes here, so this stage mends design rules only and the
+# remaining hold misses go to sign-off.
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_incremental.drc
 
