@@ -51,7 +51,7 @@ test.
 | lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | tile sign-off run, commit d7b5d36 |
 | latency at LEVELS = 10 | at most 47 cycles | 44 | tile sign-off run, commit d7b5d36 |
 | hot tile | one lookup per cycle | 1,000 per 1,000 cycles | tile sign-off run, commit d7b5d36 |
-| coverage | 90% of lines and branches | 97.8% and 91.7% (tile), 98.2% and 94.3% (cluster, commit 2bee123) | sign-off coverage check |
+| coverage | 90% of lines and branches | 97.8% and 91.7% over the tile's RTL, 98.2% and 94.3% over the cluster's (commit 2bee123); the cluster's passes again on the frozen RTL | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% and 95% | tile sign-off run, commit d7b5d36 |
 | cells, tile | at most 56,000 | 19,084 logic cells, 24,011 placed | tile sign-off run |
 | cells, top | at most 30,000 | 25,235 at synthesis, 34,910 placed with buffers | runs/levels.rst, runs/top-backend.rst |
@@ -122,8 +122,10 @@ run signoff/lpm_cluster.toml --only lock,design,bench,mutants`, the tile flow
 through global placement (`make ci-flow`), the tile floorplan and scan check,
 the top's synthesis, and `signoff run --early` on the placed tile and on the
 top's netlist. Coverage, gate simulation and everything after placement are
-left to `make signoff`, which takes hours. runs/checks.rst shows each of the
-project's own checks failing on a bad input.
+left to `make signoff`, which takes hours. From an empty build folder on a
+fresh clone (commit with this text) it took 24 minutes on this machine while
+other runs shared it, and ended with `8 passed, 0 failed`. runs/checks.rst
+shows each of the project's own checks failing on a bad input.
 
 | command | what it does |
 |---|---|
