@@ -123,7 +123,7 @@ through global placement (`make ci-flow`), the tile floorplan and scan check,
 the top's synthesis, and `signoff run --early` on the placed tile and on the
 top's netlist. Coverage, gate simulation and everything after placement are
 left to `make signoff`, which takes hours. From an empty build folder on a
-fresh clone (commit with this text) it took 24 minutes on this machine while
+fresh clone (commit 64afb5b) it took 24 minutes on this machine while
 other runs shared it, and ended with `8 passed, 0 failed`. runs/checks.rst
 shows each of the project's own checks failing on a bad input.
 
