@@ -267,12 +267,14 @@ run yet.
    * - ``lookups_per_kcycle``
      - 3,893, against a goal of 3,800 (tile sign-off run, commit d7b5d36)
    * - coverage
-     - 97.8% of lines and 91.7% of branches over the tile's RTL, 98.2% and
-       94.3% over the cluster's (tile sign-off run, commit d7b5d36; the
-       cluster's from the coverage run at commit 2bee123)
+     - 97.8% of lines and 91.7% of branches over the tile's RTL (tile
+       sign-off run, commit d7b5d36), 98.2% and 94.3% over the cluster's
+       (``signoff run --only lock,design,bench,coverage,mutants`` on the
+       cluster, commit d7b5d36)
    * - mutants
      - 86.7% of 30 and 95% of 20 in control logic at the tile (bars 85%
-       and 70%), tile sign-off run, commit d7b5d36
+       and 70%, tile sign-off run, commit d7b5d36), 90% and 90% at the
+       cluster (commit d7b5d36)
    * - gate-level simulation
      - every run passes on the tile's synthesized and final netlists from
        three random starts and from all ones (commit d7b5d36). The first run

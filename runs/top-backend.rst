@@ -66,6 +66,16 @@ design area                            222,225 um2, 64%
 Hold repair on global-route parasitics (777 endpoints, -57.6 ps) also made no
 headway in 15 minutes, so this pass leaves hold to sign-off as well.
 
+Detailed route
+--------------
+
+The top's detailed route started from this global route on 8 threads. Its
+first pass was still running after 65 minutes, at 28 GB and about 10,000
+violations at 80% of the die, so it was stopped: at that pace the remaining
+passes would not end within the session. The router works over the whole
+400 x 900 um die, most of it tile area where only M7 is free, and the next
+pass should limit the top's signal routing there and use more threads.
+
 Next
 ----
 

@@ -51,8 +51,8 @@ test.
 | lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | tile sign-off run, commit d7b5d36 |
 | latency at LEVELS = 10 | at most 47 cycles | 44 | tile sign-off run, commit d7b5d36 |
 | hot tile | one lookup per cycle | 1,000 per 1,000 cycles | tile sign-off run, commit d7b5d36 |
-| coverage | 90% of lines and branches | 97.8% and 91.7% over the tile's RTL, 98.2% and 94.3% over the cluster's (commit 2bee123); the cluster's passes again on the frozen RTL | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% and 95% | tile sign-off run, commit d7b5d36 |
+| coverage | 90% of lines and branches | 97.8% and 91.7% over the tile's RTL (commit d7b5d36), 98.2% and 94.3% over the cluster's (commit d7b5d36) | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 in control | tile 86.7% and 95% (commit d7b5d36), cluster 90% and 90% (commit d7b5d36) | sign-off mutant check |
 | cells, tile | at most 56,000 | 19,084 logic cells, 24,011 placed | tile sign-off run |
 | cells, top | at most 30,000 | 25,235 at synthesis, 34,910 placed with buffers | runs/levels.rst, runs/top-backend.rst |
 | tile starting utilization | 53% | 52.9%; 55.6% routed | runs/tile-placement.rst, tile sign-off run |
@@ -72,8 +72,9 @@ Beyond those:
   between the top's registers, mostly from 313 clock gates (256 in the shard
   map) on branches the tree builder does not balance. Setup repair at the tree
   and hold repair at global route made no headway in 15 to 20 minutes, so both
-  were left out of this pass. The top has no detailed route, GDS,
-  views, IR or flat timing yet, and the cluster has no sign-off run.
+  were left out of this pass. Its detailed route was stopped after 65
+  minutes in its first pass (runs/top-backend.rst). The top has no GDS, IR
+  or flat timing yet, and the cluster has no sign-off run.
 - The request and result port registers spread over 123 ps, not within 30 ps
   on one branch (design review DR-6).
 - The tile's scan-shift hold misses at the SRAM data pins need hold repair
