@@ -30,6 +30,8 @@ scripts/scan_shift.py           two flops' scan inputs swapped; one flop's scan 
                                                                                            wrong bits; report and netlist disagree
 scripts/reset_x.py              the tile queue's ``hold_valid`` reset removed              exit 1, the queue state and ``res0_valid``
                                                                                            unknown after reset
+route stage                     the routed tile's global route, detailed-routed with       ``router_violations`` failed with 1,171
+(``router_violations``)         ``route_iterations`` = 1 (two passes)                      violations, exit 1
 ==============================  =========================================================  ==============================================
 
 The bad-input runs of the two simulations can be repeated with ``make
@@ -38,5 +40,6 @@ fault is caught. The reset run also failed once on the design itself: the
 ring master's ``ring_out_first`` and ``ring_out_last`` had no reset and were
 unknown after it, which commit 5adf4a5 mended.
 
-Not yet seen failing: the global-route overflow check and the router-violation
-check of the back end.
+Not yet seen failing: the global-route overflow check. Its bad-input run, with
+97% of every layer's tracks held back, was still in its congestion iterations
+after 45 minutes and was stopped.
