@@ -32,6 +32,9 @@ scripts/reset_x.py              the tile queue's ``hold_valid`` reset removed   
                                                                                            unknown after reset
 route stage                     the routed tile's global route, detailed-routed with       ``router_violations`` failed with 1,171
 (``router_violations``)         ``route_iterations`` = 1 (two passes)                      violations, exit 1
+global-route stage              the tile's clock tree database, global-routed with 97% of  ``global_route_overflow`` failed with a total
+(``global_route_overflow``)     the tracks held back on every layer and                    overflow of 267,078 (GRT-0116), exit 1
+                                ``congestion_iterations`` = 2
 ==============================  =========================================================  ==============================================
 
 The bad-input runs of the two simulations can be repeated with ``make
@@ -39,7 +42,3 @@ scan-shift-bad`` and ``make reset-x-bad``, which pass only when each planted
 fault is caught. The reset run also failed once on the design itself: the
 ring master's ``ring_out_first`` and ``ring_out_last`` had no reset and were
 unknown after it, which commit 5adf4a5 mended.
-
-Not yet seen failing: the global-route overflow check. Its bad-input run, with
-97% of every layer's tracks held back, was still in its congestion iterations
-after 45 minutes and was stopped.

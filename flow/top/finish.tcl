@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/top/settings.tcl
 source flow/top/backend.tcl
 source flow/final_checks.tcl
+source flow/top/clock_vt.tcl
 
 load_stage route {slow fast}
 read_tile_timing
@@ -19,6 +20,7 @@ check_result placement_legal [expr {!$failed}] [expr {$failed ? $message : "ever
 check_supply_pins
 
 puts "finish: [restore_sequential_lvt] flops and latches back to LVT"
+puts "finish: [restore_clock_buffer_lvt] clock buffers back to LVT"
 check_sequential_vt
 puts "finish: [rename_instance_nets] nets renamed apart from their instances"
 

@@ -7,7 +7,8 @@ source flow/top/backend.tcl
 load_stage grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+# Each pass writes its markers, so a slow route can be judged while it runs.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_iterations -verbose 1
 set violations [drt::detailed_route_num_drvs]
 check_result router_violations [expr {$violations == 0}] "$violations violations after the last iteration"
 
