@@ -8,8 +8,23 @@ set clock_cluster_diameter 50
 set tile_clock_buffer BUFx12_ASAP7_75t_L
 set tile_clock_delay_buffer BUFx2_ASAP7_75t_L
 set tile_clock_max_delays 16
-# a delay buffer adds about 18 ps at the slow corner; rounds add one per 25 ps missing
-set tile_clock_delay_step_ps 25
+# a delay buffer in a chain adds about 26 ps at the slow corner; rounds add one
+# per 28 ps missing, so that a long chain stays short of its target
+set tile_clock_delay_step_ps 28
+# balancing of the top's registers: a delay buffer at the end of a chain added
+# 18 to 28 ps at the slow corner, so the first round plans with more and later
+# rounds with the mean delay that the chains before them gave
+set clock_balance_buffer BUFx2_ASAP7_75t_L
+set clock_balance_step_ps 30
+# a chain may pass its target by a quarter of a buffer's delay
+set clock_balance_rounding 0.25
+set clock_balance_rounds 4
+# The ring's tree is delayed at its root to the core's mean, by a chain in
+# which each buffer drives only the next and adds about 18 ps.
+set clock_align_step_ps 18
+set clock_align_rounds 3
+# a chain drives only pins within this distance of the first, in um
+set clock_balance_cluster_um 10
 set register_vt_dont_use {*DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL *DHL*_ASAP7_75t_R *DHL*_ASAP7_75t_SL *DLL*_ASAP7_75t_R *DLL*_ASAP7_75t_SL}
 set port_register_spread_ps 30
 set tile_clock_tolerance_ps 30

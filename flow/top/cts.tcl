@@ -3,6 +3,8 @@
 source flow/common.tcl
 source flow/top/settings.tcl
 source flow/top/backend.tcl
+source flow/top/clock_vt.tcl
+source flow/top/clock_balance.tcl
 
 load_stage place {slow fast}
 read_tile_timing
@@ -61,7 +63,40 @@ foreach entry $tile_clock_pins {
 }
 estimate_parasitics -placement
 repair_clock_nets
+puts "clock tree: [restore_clock_buffer_lvt] clock buffers back to LVT"
 detailed_placement
+
+# Every register of a clock is brought to the latest one at the slow corner,
+# with delay buffers as high in the tree as the registers below allow.
+set balance_delay_master [[ord::get_db] findMaster $clock_balance_buffer]
+foreach clock $clock_ports {
+  if {$clock eq "ring_clk"} {
+    align_clock_tree ring_clk ring_clk core_clk $clock_align_step_ps $clock_align_rounds
+  }
+  set step $clock_balance_step_ps
+  estimate_parasitics -placement
+  set target [lindex [clock_sink_spread $clock slow] 1]
+  for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set step [clock_balance_step $clock $step]
+    lassign [clock_sink_spread $clock slow] early late count
+    set added [balance_clock_round $clock $clock $round $step $target]
+    puts [format "clock balance %s round %d: %d registers from %.1f to %.1f ps, %d delay buffers of %.1f ps added" \
+      $clock $round $count $early $late $added $step]
+    if {!$added} {
+      break
+    }
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  lassign [clock_sink_spread $clock slow] early late count
+  puts [format "clock balance %s: %d registers from %.1f to %.1f ps" $clock $count $early $late]
+}
+estimate_parasitics -placement
+foreach clock $clock_ports {
+  lassign [clock_sink_spread $clock slow] early late count
+  puts [format "clock tree %s: %d registers from %.1f to %.1f ps" $clock $count $early $late]
+}
 
 # The tiles' registers see their pin's arrival plus the tile's own insertion
 # delay, balanced at the slow corner with delay buffers at the head of each feed.
@@ -86,34 +121,40 @@ proc insert_delay {sinks name} {
 }
 
 set heads {}
-foreach buffer [dict get $tile_feeds core_clk] {
-  regexp {u_tile([0-9]+)} [$buffer getName] -> tile
-  dict set heads $tile [$buffer findITerm A]
+foreach clock $clock_ports {
+  foreach buffer [dict get $tile_feeds $clock] {
+    regexp {u_tile([0-9]+)} [$buffer getName] -> tile
+    dict set heads $clock $tile [$buffer findITerm A]
+  }
 }
 
 # Each tile is balanced on its own, since the feeds reach up the whole die. The
-# feeds can only be made later, so every tile is brought to the latest one,
-# which the tree leaves close to the top's mean.
-for {set round 0} {$round < $tile_clock_max_delays} {incr round} {
-  estimate_parasitics -placement
-  lassign [tile_clock_offsets core_clk slow $tile_liberty] mean insertion offsets
-  set latest [tcl::mathfunc::max {*}[dict values $offsets]]
-  set earliest [tcl::mathfunc::min {*}[dict values $offsets]]
-  puts [format "tile clock round %d: top registers %.1f ps, tile offsets %+.1f to %+.1f ps" $round $mean $earliest $latest]
-  set added 0
-  dict for {tile offset} $offsets {
-    if {$offset < $latest - $tile_clock_tolerance_ps / 2.0} {
-      set count [expr {max(1, int(($latest - $offset) / $tile_clock_delay_step_ps))}]
-      for {set step 0} {$step < $count} {incr step} {
-        insert_delay [list [dict get $heads $tile]] tile_clock_delay_${round}_${tile}_$step
+# feeds can only be made later, so every tile is brought to the latest one, or
+# to the top's mean where every tile is earlier than that.
+foreach clock $clock_ports {
+  for {set round 0} {$round < $tile_clock_max_delays} {incr round} {
+    estimate_parasitics -placement
+    lassign [tile_clock_offsets $clock slow $tile_liberty] mean insertion offsets
+    set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+    set earliest [tcl::mathfunc::min {*}[dict values $offsets]]
+    set target [expr {max($latest, 0.0)}]
+    puts [format "tile clock %s round %d: top registers %.1f ps, tile offsets %+.1f to %+.1f ps" \
+      $clock $round $mean $earliest $latest]
+    set added 0
+    dict for {tile offset} $offsets {
+      if {$offset < $target - $tile_clock_tolerance_ps / 2.0} {
+        set count [expr {max(1, int(($target - $offset) / $tile_clock_delay_step_ps))}]
+        for {set step 0} {$step < $count} {incr step} {
+          insert_delay [list [dict get $heads $clock $tile]] tile_clock_delay_${clock}_${round}_${tile}_$step
+        }
+        incr added
       }
-      incr added
     }
+    if {!$added} {
+      break
+    }
+    detailed_placement
   }
-  if {!$added} {
-    break
-  }
-  detailed_placement
 }
 
 # Port budgets now count from the registers' mean arrival.
