@@ -20,11 +20,15 @@ run    level        commit     stage reached    WNS      TNS        hold     ove
 10     lpm_tile     d7b5d36    sign-off         +13.9    0          -152.7   0         0         27,053 um2 die      tile-signoff.rst
 11     lpm_cluster  d7b5d36    placement        -9.2     -26.5      +40.9    0 (est.)  not run   not recorded        top-backend.rst
 12     lpm_cluster  d7b5d36    global route     -516.9   -114,763   -41.4    0         not run   222,225 um2, 64%    top-backend.rst
+13     lpm_cluster  d7b5d36    detailed route   n/a      n/a        n/a      0         3 (DRT)   not recorded        top-backend.rst
+14     lpm_cluster  086894d    clock tree       -162.0   -21,972    +8.2     n/a       not run   not recorded        top-backend.rst
+15     lpm_cluster  086894d    global route     -185.3   -43,066    -40.6    0         not run   222,265 um2, 64%    top-backend.rst
 =====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
 
 Run 1 is at ``LEVELS`` = 8, every later run at ``LEVELS`` = 10. Run 10's
-hold is in scan shift; functional hold is +5.5 ps at FF. Runs 11 and 12 use
-the routed tile's views. The tile's
+hold is in scan shift; functional hold is +5.5 ps at FF. Runs 11 to 15 use
+the routed tile's views. Run 13 kept no database, since its stage stopped on
+the router-violation check before writing one. The tile's
 first detailed route (after run 4) was still in its optimization passes when
 this table was written, so it has no row. Runs 5 and 6 used stand-in tile views
 with a scratch clock tree, not routed ones. Run 5's failing endpoints were all

@@ -1,18 +1,17 @@
-Top clock tree and global route
-===============================
+Top clock tree, global route and detailed route
+================================================
 
-The top's back end (commit d7b5d36, ``make top``) placed the cluster with the
-routed tile's views, built the clock trees, and routed globally with no
-overflow. Timing is far from closed, and the detailed route had not finished
-when this record was written.
+The top's back end places the cluster with the routed tile's views, builds the
+clock trees, and routes. Two passes are recorded here. The first (commit
+d7b5d36) was detailed-routed to the end but kept no database. The second
+(commit 086894d) rebuilt the clock trees with delay balancing and is being
+detailed-routed as this is written.
 
 Placement
 ---------
 
 Placing without ``-skip_io`` keeps the request and result logic beside its
-pins at the south edge. The last placement with stand-in views failed by
-96.4 ps on ``req<p>_valid``, which sat mid-spine about 350 ps of wire from its
-pin. With the pins seen by the placer it reads::
+pins at the south edge. With the pins seen by the placer it reads::
 
   tns max -26.51
   wns max -9.15
@@ -24,64 +23,112 @@ its 256-way mux into the hot-tile registers, which is logic depth, not wire.
 Clock tree
 ----------
 
-The tiles' clock pins come off the port net before the tree and get feeds of
-their own, one buffer beside each tile and delay buffers at the head of each
-feed until every tile's registers (pin arrival plus the tile view's own
-insertion) meet the latest tile. A first version balanced only the average and
-left the tiles from -178 to +191 ps around the top's mean, since a feed from
-the south edge reaches the top row about 330 ps later than the bottom row.
-Balanced one by one, they end at +38 to +49 ps at SS::
+The tree builder gives the 313 clock gates a tree of their own and builds a
+small tree below each gate, but it does not balance the gated branches
+against the free registers. In the first pass the gated registers came about
+90 ps after the free ones on average, and core_clk spread from 603 to 818 ps
+at SS. Setup repair against that skew made no headway in 20 minutes.
 
-  tile clock round 0: top registers 707.0 ps, tile offsets -325.2 to +47.1 ps
-  tile clock round 4: top registers 706.4 ps, tile offsets +37.7 to +48.8 ps
+The second pass balances the trees in ``flow/top/clock_balance.tcl``. It walks
+each tree from its port and puts a chain of ``BUFx2`` delay buffers at the
+highest net where every register below can take the delay. A chain drives
+only pins within 10 um, because one shared across a spread branch added far
+more than its buffers' delay. The first round plans with 30 ps a buffer,
+later rounds with the delay that the chains before them gave (26 to 28 ps),
+and the target stays the first round's latest register::
 
-The top's own registers are not balanced. The tree clocks them between 345
-and 759 ps, 413 ps of skew, with 313 clock gates (256 in the shard map) on
-branches that the tree builder does not balance against the free ones. Setup
-before repair was -236 ps, worst on the shard map's clock-gate enables.
-Setup repair made no headway in 20 minutes (its first pass never ended), so
-the stage repairs design rules and hold only. Hold repair with setup misses
-allowed brought hold to +6.4 ps and took setup to -493 ps.
+  clock balance core_clk round 0: 5574 registers from 602.9 to 817.7 ps, 138 delay buffers of 30.0 ps added
+  clock balance core_clk round 1: 5574 registers from 714.2 to 813.3 ps, 155 delay buffers of 26.1 ps added
+  clock balance core_clk round 2: 5574 registers from 772.9 to 831.2 ps, 119 delay buffers of 27.0 ps added
+  clock balance core_clk round 3: 5574 registers from 789.6 to 831.9 ps, 23 delay buffers of 27.9 ps added
+  clock balance core_clk: 5574 registers from 794.8 to 830.4 ps
 
-The 552 request and result port registers spread over 123.4 ps at SS and
-74.5 ps at FF, against the 30 ps that the design review asks (DR-6). A loop
-that delayed the early ones to the latest reached the window but cost 370 ps
-of setup on the paths beside them, so it was taken out.
+The first pass also showed why its setup was so far off. Its worst path ran
+from a ring_clk register to a shard map clock gate through about 30 hold
+buffers. In scan shift both clocks are timed together, and the top's ring
+registers were clocked about 550 ps before the core's, so shift-mode hold
+repair padded the crossings, which in function have one core period
+(``set_max_delay 1000``). The ring's tree is now delayed at its root, behind
+the tile feeds, until its mean meets the core's, and then balanced on its
+own. The ring's registers end about 90 ps after the core's at SS, since the
+balancing that follows the alignment raises them to its latest register::
+
+  clock align ring_clk round 0: +559.0 ps from core_clk, 31 delay buffers
+  clock tree core_clk: 5574 registers from 794.8 to 830.4 ps
+  clock tree ring_clk: 273 registers from 898.1 to 913.7 ps
+
+The tile feeds of both clocks are then delayed until each tile's registers
+(pin arrival plus the view's own insertion) meet the latest tile, or the
+top's mean where every tile is earlier. At the end of the stage the tiles lie
+within +33.0 ps of the top's mean on core_clk and +43.3 ps on ring_clk.
+
+Port repair had put SLVT buffers on the clock nets near the ports. They are
+swapped back to LVT after the tree, and again at finish.
+
+Note that ``report_clock_skew`` with both corners loaded pairs the fast
+corner's earliest arrival with the slow corner's latest (420 and 783 ps at
+one latch), so the spreads here are measured one corner at a time.
+
+=====================================  ==================  ==================
+top after the tree                     commit d7b5d36      commit 086894d
+=====================================  ==================  ==================
+setup before repair, SS                -236 ps             -165.9 ps
+setup after hold repair, SS            -493 ps             -162.0 ps
+hold after repair, FF                  +6.4 ps             +8.2 ps
+core_clk registers, SS                 603 to 818 ps       795 to 830 ps
+port register spread, SS / FF          123.4 / 74.5 ps     33.3 / 35.7 ps
+delay buffers in the trees             none                about 500
+=====================================  ==================  ==================
 
 Global route
 ------------
 
-=====================================  ===============
-top at global route                    commit d7b5d36
-=====================================  ===============
-overflow                               0 (7.2% of the resources used)
-wire length                            899,288 um
-setup, SS                              -516.9 ps
-total negative slack                   -114,763 ps
-hold, FF                               -41.4 ps
-cells, SLVT share                      34,910, 2.0%
-design area                            222,225 um2, 64%
-=====================================  ===============
+=====================================  ==================  ==================
+top at global route                    commit d7b5d36      commit 086894d
+=====================================  ==================  ==================
+overflow                               0                   0
+setup, SS                              -516.9 ps           -185.3 ps
+total negative slack                   -114,763 ps         -43,066 ps
+hold, FF                               -41.4 ps            -40.6 ps
+port register spread, SS / FF          not recorded        47.0 / 35.2 ps
+cells, SLVT share                      34,910, 2.0%        35,452, 1.9%
+design area                            222,225 um2, 64%    222,265 um2, 64%
+=====================================  ==================  ==================
 
-Hold repair on global-route parasitics (777 endpoints, -57.6 ps) also made no
-headway in 15 minutes, so this pass leaves hold to sign-off as well.
+In the second pass the worst setup paths end at the result crossbar's tail
+clock gates and in the port logic that picks the tile (``take_tile``), about
+160 to 185 ps short. These are logic and wire from the south edge, with no
+setup repair yet in the flow. The worst hold paths run from the tiles into
+the top's result registers at FF (-40.6 ps on ``tile_res_tag[29]``), since
+the tiles are balanced at SS and reach the top 16 to 44 ps early at FF.
 
 Detailed route
 --------------
 
-The top's detailed route started from this global route on 8 threads. Its
-first pass was still running after 65 minutes, at 28 GB and about 10,000
-violations at 80% of the die, so it was stopped: at that pace the remaining
-passes would not end within the session. The router works over the whole
-400 x 900 um die, most of it tile area where only M7 is free, and the next
-pass should limit the top's signal routing there and use more threads.
+The first pass was detailed-routed on 10 threads in 3 hours 31 minutes. The
+router's passes went::
 
-Next
-----
+  pass 0: 17,183 violations, 49 minutes
+  pass 1:  3,312 violations, 57 minutes
+  pass 2:  2,990 violations
+  later:       3 violations, through pass 57
 
-The tree needs the gated branches balanced against the free ones, either by
-building each gated net's tree with ``-clk_nets`` at a matched depth or by
-placing the shard map's 256 entry gates as one cluster on a single branch,
-and the port registers on one branch at the south edge. With the skew down to
-the tile's (about 65 ps), setup and hold repair should again finish in
-minutes.
+Pass 2's markers lay almost all in the spine between x = 180 and 220 um and
+y = 50 and 250 um, where the request ports' logic is packed (1,501
+end-of-line keep-out and 631 spacing markers, mostly on M2 and M3). The
+three that stayed were M6 shorts against the monitor keep-out's east edge at
+x = 220 um, where nets dropped from M7 to M6 right at the edge. The stage's
+router-violation check then failed as it should, but it stopped before
+writing a database, so the route was lost.
+
+The route stage now rings the keep-out by 0.5 um on M2 to M6, inside the
+rows' own 1 um clearance, and writes ``route_violations.odb`` whenever the
+router leaves violations, for an ECO. The second pass was started on 12
+threads from its global route.
+
+Not yet run on the top
+----------------------
+
+Fill, GDS, extraction, the cluster's sign-off run, IR at the eight tile
+sites, flat timing and the scan shift of the routed netlist all wait for a
+clean detailed route. Setup repair at the top is also still missing.

@@ -19,10 +19,11 @@ next-hop bank down, all pins on the west edge that faces the spine.
 **The design is not signed off.** The tile has had its first complete
 `signoff run` (runs/tile-signoff.rst): 23 checks pass, and IR on VSS, hold in
 scan shift, clock slew at TT and two data slews fail, each listed in
-`signoff/pending` with its figure. The cluster's top has been placed, given its
-clock trees and globally routed with the routed tile's views, but it misses
-setup by 517 ps and hold by 41 ps at global route (runs/top-backend.rst), and it
-has no GDS or sign-off run yet.
+`signoff/pending` with its figure. The cluster's top has been placed, given
+balanced clock trees and globally routed with the routed tile's views. At
+global route it misses setup by 185 ps and hold by 41 ps (runs/top-backend.rst).
+Its first detailed route ended with three violations and kept no database, so
+the top has no GDS or sign-off run yet.
 
 ## Outlines
 
@@ -47,36 +48,41 @@ test.
 | target | specification | measured | where |
 |---|---|---|---|
 | core clock, tile | 1.0 GHz at SS, hold at FF | setup +13.9 ps at SS, hold +5.5 ps at FF in func; hold -152.7 ps in shift | tile sign-off run, commit d7b5d36 |
-| core clock, top | 1.0 GHz at SS, hold at FF | -516.9 ps setup, -41.4 ps hold at global route | runs/top-backend.rst |
+| core clock, top | 1.0 GHz at SS, hold at FF | -185.3 ps setup, -40.6 ps hold at global route (commit 086894d) | runs/top-backend.rst |
 | lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | tile sign-off run, commit d7b5d36 |
 | latency at LEVELS = 10 | at most 47 cycles | 44 | tile sign-off run, commit d7b5d36 |
 | hot tile | one lookup per cycle | 1,000 per 1,000 cycles | tile sign-off run, commit d7b5d36 |
 | coverage | 90% of lines and branches | 97.8% and 91.7% over the tile's RTL (commit d7b5d36), 98.2% and 94.3% over the cluster's (commit d7b5d36) | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control | tile 86.7% and 95% (commit d7b5d36), cluster 90% and 90% (commit d7b5d36) | sign-off mutant check |
 | cells, tile | at most 56,000 | 19,084 logic cells, 24,011 placed | tile sign-off run |
-| cells, top | at most 30,000 | 25,235 at synthesis, 34,910 placed with buffers | runs/levels.rst, runs/top-backend.rst |
+| cells, top | at most 30,000 | 25,235 at synthesis, 35,452 at global route with buffers (commit 086894d) | runs/levels.rst, runs/top-backend.rst |
 | tile starting utilization | 53% | 52.9%; 55.6% routed | runs/tile-placement.rst, tile sign-off run |
-| SLVT share | at most 32% per level | tile 4.9%, top 2.0% | finish and global-route reports |
+| SLVT share | at most 32% per level | tile 4.9%, top 1.9% | finish and global-route reports |
 | scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops, shifted clean on the final netlist; top 1,461 and 1,462 | `make scan-shift-tile`, runs/top-placement.rst |
 | tile power, sustained workload | | 47.0 mW | tile sign-off run |
 | static IR, tile share | at most 0.5% | VDD passes, VSS 0.505% | tile sign-off run |
 | static IR at 1.25 x peak, cluster | at most 3% per rail | not measured on the routed top | |
-| port register spread, top | at most 30 ps | 123.4 ps at SS, 74.5 ps at FF after the tree | runs/top-backend.rst |
+| port register spread, top | at most 30 ps | 33.3 ps at SS, 35.7 ps at FF after the tree; 47.0 and 35.2 ps at global route (commit 086894d) | runs/top-backend.rst |
 
 ## Open items
 
 Each miss of a sign-off check is a row of `signoff/pending` with its figure.
 Beyond those:
 
-- The top's back end is the main open item. Its tree leaves 413 ps of skew
-  between the top's registers, mostly from 313 clock gates (256 in the shard
-  map) on branches the tree builder does not balance. Setup repair at the tree
-  and hold repair at global route made no headway in 15 to 20 minutes, so both
-  were left out of this pass. Its detailed route was stopped after 65
-  minutes in its first pass (runs/top-backend.rst). The top has no GDS, IR
-  or flat timing yet, and the cluster has no sign-off run.
-- The request and result port registers spread over 123 ps, not within 30 ps
-  on one branch (design review DR-6).
+- The top's back end is the main open item. Its clock trees are now
+  balanced (core_clk's registers within 795 to 830 ps at SS), but the flow
+  has no setup repair at the top yet, and global route leaves -185 ps of
+  setup in the port and result crossbar logic and -41 ps of hold from the
+  tiles at FF. Its first detailed route took 3.5 hours and ended on three
+  shorts at the monitor keep-out's edge. The stage now keeps vias off that
+  edge and saves a route with violations for an ECO (runs/top-backend.rst).
+  The top has no GDS, IR or flat timing yet, and the cluster has no
+  sign-off run.
+- The request and result port registers spread over 33 to 47 ps, not within
+  30 ps (design review DR-6).
+- The detailed route's markers gather where the request ports' logic is
+  packed in the middle of the spine. A lower placement density there is
+  untried.
 - The tile's scan-shift hold misses at the SRAM data pins need hold repair
   before routing; a routed ECO with new buffers made the router start over.
 - The IR script (`make ir-top`) and the flat-timing script (`make
