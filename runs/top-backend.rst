@@ -124,7 +124,16 @@ writing a database, so the route was lost.
 The route stage now rings the keep-out by 0.5 um on M2 to M6, inside the
 rows' own 1 um clearance, and writes ``route_violations.odb`` whenever the
 router leaves violations, for an ECO. The second pass was started on 12
-threads from its global route.
+threads from its global route. When this record was written it was in its
+fourth pass::
+
+  pass 0: 42,395 violations
+  pass 1:  3,599 violations
+  pass 2:  3,164 violations
+
+Its markers after pass 1 sit in the same place, x = 180 to 220 um and
+y = 50 to 250 um (3,599 in all, 1,687 of them end-of-line keep-out), so
+the packing of the port logic, not the clock trees, sets the router's work.
 
 Not yet run on the top
 ----------------------
