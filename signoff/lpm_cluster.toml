@@ -8,11 +8,11 @@ gds = "build/lpm_cluster/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lpm_cluster.func.sdc"]
+sdc = ["constraints/lpm_cluster.func.sdc", "constraints/lpm_cluster.tile_ties.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lpm_cluster.shift.sdc"]
+sdc = ["constraints/lpm_cluster.shift.sdc", "constraints/lpm_cluster.tile_ties.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -6,10 +6,15 @@ source flow/top/backend.tcl
 source flow/final_checks.tcl
 source flow/top/clock_vt.tcl
 
-load_stage route {slow fast}
+load_stage eco {slow fast}
 read_tile_timing
 
-# Fillers are left out of the count.
+# Threshold voltages and names are settled ahead of the fill, whose three
+# million cells slow every walk over the instances.
+puts "finish: [restore_sequential_lvt] flops and latches back to LVT"
+puts "finish: [restore_clock_buffer_lvt] clock buffers back to LVT"
+check_sequential_vt
+puts "finish: [rename_instance_nets] nets renamed apart from their instances"
 report_vt_share $reports/final_vt.rpt
 
 # fill
@@ -18,11 +23,6 @@ global_connect
 set failed [catch {check_placement -verbose -report_file_name $reports/final_legality.rpt} message]
 check_result placement_legal [expr {!$failed}] [expr {$failed ? $message : "every cell on a legal site"}]
 check_supply_pins
-
-puts "finish: [restore_sequential_lvt] flops and latches back to LVT"
-puts "finish: [restore_clock_buffer_lvt] clock buffers back to LVT"
-check_sequential_vt
-puts "finish: [rename_instance_nets] nets renamed apart from their instances"
 
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
@@ -46,6 +46,8 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# constants at the tiles' outputs, which sign-off reads in every mode too
+read_sdc constraints/lpm_cluster.tile_ties.sdc
 set_max_transition 320 [current_design]
 
 foreach corner {slow fast} {

@@ -1,0 +1,58 @@
+# lpm_cluster timing ECO on the routed database, with extracted parasitics at
+# the slow and fast corners. Only threshold-voltage swaps: the wires stay as
+# routed, since a detailed route of the top takes hours.
+
+source flow/common.tcl
+source flow/top/settings.tcl
+source flow/top/backend.tcl
+source flow/final_checks.tcl
+source flow/top/vt_swap.tcl
+
+# Rounds of swaps, the failing paths read in each, the slack a swapped cell
+# keeps on the other check, in ps, and the SLVT share the swaps may reach,
+# below the specification's 32% for the level.
+set eco_setup_rounds 8
+set eco_hold_rounds 4
+set eco_paths 2000
+set eco_hold_margin_ps 15
+set eco_setup_margin_ps 15
+set eco_slvt_max 0.25
+
+load_stage route {slow fast}
+read_tile_timing
+source $platform_dir/setRC.tcl
+# the same names as in the session that extracted the parasitics
+puts "eco: [rename_instance_nets] nets renamed apart from their instances"
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+# constants at the tiles' outputs, which sign-off reads in every mode too
+read_sdc constraints/lpm_cluster.tile_ties.sdc
+set_max_transition 320 [current_design]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
+
+proc eco_summary {file} {
+  report_worst_slack -max > $file
+  report_worst_slack -min >> $file
+  report_tns >> $file
+  report_tns -min >> $file
+}
+eco_summary $reports/eco_before.rpt
+
+set setup_swaps [vt_swap max $eco_setup_rounds $eco_paths $eco_hold_margin_ps $eco_slvt_max]
+set hold_swaps [vt_swap min $eco_hold_rounds $eco_paths $eco_setup_margin_ps $eco_slvt_max]
+write_swaps $reports/eco_swaps.rpt [concat $setup_swaps $hold_swaps]
+eco_summary $reports/eco_after.rpt
+puts [format "eco: %d cells to SLVT, %d to RVT; setup %.1f ps, hold %.1f ps" [llength $setup_swaps] [llength $hold_swaps] \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+report_vt_share $reports/eco_vt.rpt
+check_sequential_vt
+set failed [catch {check_placement -verbose -report_file_name $reports/eco_legality.rpt} message]
+check_result placement_legal [expr {!$failed}] [expr {$failed ? $message : "every cell on a legal site"}]
+global_connect
+check_supply_pins
+
+finish_checks eco
+write_db $build/eco.odb
