@@ -135,6 +135,53 @@ Its markers after pass 1 sit in the same place, x = 180 to 220 um and
 y = 50 to 250 um (3,599 in all, 1,687 of them end-of-line keep-out), so
 the packing of the port logic, not the clock trees, sets the router's work.
 
+Timing ECO by threshold-voltage swaps
+-------------------------------------
+
+The top had no setup repair: ``repair_timing`` against the balanced trees
+made no headway, and a routed ECO that adds cells costs another detailed
+route of hours. The kit's LVT, RVT and SLVT twins share footprint and pins,
+so ``flow/top/eco.tcl`` (with ``flow/top/vt_swap.tcl``) mends timing on the
+routed database by swaps alone, on parasitics extracted by
+``flow/extract.tcl``:
+
+- setup: cells on the failing setup paths go to SLVT, in rounds, where hold
+  through them keeps 15 ps; the SLVT share may reach 25%;
+- hold: cells on the failing hold paths go to RVT where setup keeps 15 ps;
+- a round that makes the other check's worst slack worse, or its total
+  negative slack worse by more than 10 ps, is taken back and ends the repair.
+
+A path's pins run back through the clock tree to its port, so only pins that
+carry no clock are taken; a first trial that took every pin swapped clock
+buffers and made hold worse. The trial on the global-route database of
+commit 086894d, with global-route parasitics and eight setup rounds, gave
+the figures below. It ran the setup and hold repairs as two procedures; they
+are one procedure in commit ba949a1, whose own two-round trial gave the same
+first two rounds::
+
+  vt_swap: max round 0, 2205 cells to SL (63 kept for min): max -191.8 -> -84.2 ps
+  vt_swap: max round 1, 299 cells to SL (2 kept for min): max -84.2 -> -63.8 ps
+  after eight setup rounds and the hold rounds:
+  tns max -195.70, tns min -4898.91, worst slack max -57.88, worst slack min -40.74
+  SLVT 3,574 of 35,452 cells (10.1%)
+
+The setup that stays is on the distributed core reset into the far tile
+(``core_rst_sync`` to ``u_tile7/core_rst_n``) and on a request input into a
+port's clock gate. Hold at -40.7 ps stays too: the paths from the tiles
+into the top's result registers hold no cell that a swap could slow.
+
+Constants at the tiles' outputs
+-------------------------------
+
+``signoff run --early`` on the global-route database (with the tile's
+views) failed 'constrained' in both modes: the eight top registers of
+``tile_res_status`` bit 1 had no timed path, since that bit is tied low
+inside each tile and the tile's timing view has no arc to the pin.
+``constraints/lpm_cluster.tile_ties.sdc`` states the constant by case
+analysis; both modes read it after their own SDC in sign-off, and the ECO
+and finish stages read it after the functional one. The early run then
+passed (19 of 19 items of 'constrained').
+
 Not yet run on the top
 ----------------------
 

@@ -15,7 +15,7 @@ TOP_BACKEND = $(TOP_SETTINGS) flow/top/backend.tcl
 TOP := $(BUILD)/lpm_cluster
 
 .PHONY: floorplan-top pdn-top place-top report-top check-top-floorplan bumps-top ir-top flat-timing-top \
-  cts-top grt-top route-top eco-top finish-top gds-top top
+  cts-top grt-top route-top route-fix-top eco-top finish-top gds-top top
 
 floorplan-top: $(TOP)/floorplan.odb
 pdn-top: $(TOP)/pdn.odb
@@ -76,6 +76,15 @@ $(TOP)/grt.odb: $(TOP)/grt.hash | $(LIB_DIR)/.done
 $(TOP)/route.odb: $(TOP)/route.hash | $(LIB_DIR)/.done
 	mkdir -p $(TOP)/logs/top
 	$(call run_openroad,lpm_cluster,top/route)
+
+# A route that ends with violations keeps route_violations.odb and fails.
+# This reroutes the nets of its markers and writes route.odb when clean; the
+# stages after it then go on as from a clean route.
+route-fix-top: | $(LIB_DIR)/.done
+	test -f $(TOP)/route_violations.odb
+	test ! -f $(TOP)/route.odb
+	mkdir -p $(TOP)/logs/top
+	$(call run_openroad,lpm_cluster,top/route_fix)
 
 # parasitics of the routed top, from a session that saves no database
 $(TOP)/route.spef: $(TOP)/extract.hash | $(LIB_DIR)/.done
