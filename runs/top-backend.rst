@@ -105,8 +105,8 @@ the tiles are balanced at SS and reach the top 16 to 44 ps early at FF.
 Detailed route
 --------------
 
-The first pass was detailed-routed on 10 threads in 3 hours 31 minutes. The
-router's passes went::
+The first pass was detailed-routed on 10 threads in 3 hours 31 minutes
+(commit d7b5d36). The router's passes went::
 
   pass 0: 17,183 violations, 49 minutes
   pass 1:  3,312 violations, 57 minutes
@@ -124,16 +124,31 @@ writing a database, so the route was lost.
 The route stage now rings the keep-out by 0.5 um on M2 to M6, inside the
 rows' own 1 um clearance, and writes ``route_violations.odb`` whenever the
 router leaves violations, for an ECO. The second pass was started on 12
-threads from its global route. When this record was written it was in its
-fourth pass::
+threads from its global route (commit 086894d). It repeated the passes of an
+earlier, interrupted start exactly (42,395, 3,599 and 3,164), as a route on a
+fixed thread count should::
 
-  pass 0: 42,395 violations
-  pass 1:  3,599 violations
-  pass 2:  3,164 violations
+  pass  0: 42,395 violations, 43 minutes
+  pass  1:  3,599 violations, 68 minutes
+  pass  2:  3,164 violations, 45 minutes
+  pass  3:    281 violations, 32 minutes
+  pass  9:     99 violations
+  pass 10:     66 violations, 19 minutes (guide tiles, 41 GB at its peak)
+  pass 14:     13 violations
+  pass 23:      3 violations, 4 hours 25 minutes from the start
 
-Its markers after pass 1 sit in the same place, x = 180 to 220 um and
-y = 50 to 250 um (3,599 in all, 1,687 of them end-of-line keep-out), so
-the packing of the port logic, not the clock trees, sets the router's work.
+From pass 3 on, the markers left the port logic and gathered at the keep-out
+ring's edges (x = 179.5 and 220.5 um, y = 266 to 320 um), where every net
+that crosses the monitor on M7 drops to the lower layers: shorts and spacing
+against the ring on M2 to M6, and shorts with the VDD straps on M5 beside it.
+The three that stay after pass 23 are two spacing markers and a short
+against the ring on M6 at x = 220.5 um, on two nets. The global route
+does not know the ring, which is added only in the route stage, so those
+nets' guides run into it. ``flow/top/route_fix.tcl`` (``make
+route-fix-top``) takes them up: on ``route_violations.odb`` it destroys the
+wires of the nets that the last markers name, routes them again globally,
+now with the ring in the database, and in detail, and writes ``route.odb``
+once clean. It had not run when this was written.
 
 Timing ECO by threshold-voltage swaps
 -------------------------------------

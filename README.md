@@ -22,8 +22,10 @@ scan shift, clock slew at TT and two data slews fail, each listed in
 `signoff/pending` with its figure. The cluster's top has been placed, given
 balanced clock trees and globally routed with the routed tile's views. At
 global route it misses setup by 185 ps and hold by 41 ps (runs/top-backend.rst).
-Its first detailed route ended with three violations and kept no database, so
-the top has no GDS or sign-off run yet.
+A timing ECO by threshold-voltage swaps, tried at global route, takes setup
+to -58 ps. Neither full detailed route of the top has ended clean: both were
+left with three violations at the monitor keep-out's east edge, so the top
+has no GDS or sign-off run yet.
 
 ## Outlines
 
@@ -48,7 +50,7 @@ test.
 | target | specification | measured | where |
 |---|---|---|---|
 | core clock, tile | 1.0 GHz at SS, hold at FF | setup +13.9 ps at SS, hold +5.5 ps at FF in func; hold -152.7 ps in shift | tile sign-off run, commit d7b5d36 |
-| core clock, top | 1.0 GHz at SS, hold at FF | -185.3 ps setup, -40.6 ps hold at global route (commit 086894d) | runs/top-backend.rst |
+| core clock, top | 1.0 GHz at SS, hold at FF | -185.3 ps setup, -40.6 ps hold at global route (commit 086894d); -57.9 ps and -40.7 ps after the swap ECO's trial on that database | runs/top-backend.rst |
 | lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | tile sign-off run, commit d7b5d36 |
 | latency at LEVELS = 10 | at most 47 cycles | 44 | tile sign-off run, commit d7b5d36 |
 | hot tile | one lookup per cycle | 1,000 per 1,000 cycles | tile sign-off run, commit d7b5d36 |
@@ -69,20 +71,25 @@ test.
 Each miss of a sign-off check is a row of `signoff/pending` with its figure.
 Beyond those:
 
-- The top's back end is the main open item. Its clock trees are now
-  balanced (core_clk's registers within 795 to 830 ps at SS), but the flow
-  has no setup repair at the top yet, and global route leaves -185 ps of
-  setup in the port and result crossbar logic and -41 ps of hold from the
-  tiles at FF. Its first detailed route took 3.5 hours and ended on three
-  shorts at the monitor keep-out's edge. The stage now keeps vias off that
-  edge and saves a route with violations for an ECO (runs/top-backend.rst).
-  The top has no GDS, IR or flat timing yet, and the cluster has no
-  sign-off run.
+- The top's back end is the main open item. Its clock trees are balanced
+  (core_clk's registers within 795 to 830 ps at SS). Setup is mended after
+  the route by threshold-voltage swaps only (`flow/top/eco.tcl`), which keep
+  the wires; tried at global route it left -57.9 ps on the core reset into
+  the far tile and on a request input into a port's clock gate. Hold misses
+  by 40.7 ps at FF from the tiles into the top's result registers, since the
+  tile feeds are balanced at SS only and those paths hold no cell a swap can
+  slow. The second full detailed route (runs/top-backend.rst) came down to
+  three violations against the keep-out ring at x = 220.5 um on M6 by its
+  23rd pass, as the first did; `make route-fix-top` reroutes the nets of
+  the remaining markers on the saved route and has not yet run. The top has
+  no GDS, IR or flat timing yet, and the cluster has no sign-off run.
 - The request and result port registers spread over 33 to 47 ps, not within
   30 ps (design review DR-6).
 - The detailed route's markers gather where the request ports' logic is
-  packed in the middle of the spine. A lower placement density there is
-  untried.
+  packed in the middle of the spine, and its last ones at the monitor
+  keep-out's edges, where every net that crosses the monitor on M7 drops to
+  the lower layers. A lower placement density there, and the keep-out ring
+  known to global routing, are untried.
 - The tile's scan-shift hold misses at the SRAM data pins need hold repair
   before routing; a routed ECO with new buffers made the router start over.
 - The IR script (`make ir-top`) and the flat-timing script (`make
@@ -138,7 +145,8 @@ shows each of the project's own checks failing on a bad input.
 |---|---|
 | `make signoff` | both levels from RTL to GDS, `signoff run` of the tile and then of the cluster, and the project's own checks; fails if any step failed |
 | `make tile` | tile to routed GDS, its abstract, netlist and one timing view per corner |
-| `make top` | the cluster's top to routed GDS, from the tile's views |
+| `make top` | the cluster's top to routed GDS, from the tile's views: floorplan, grid, placement, clock trees, global and detailed route, extraction, the swap ECO, fill and GDS |
+| `make route-fix-top` | after a detailed route that ended with violations, reroutes the nets of its last markers on `route_violations.odb` and writes `route.odb` when clean |
 | `make scan-shift-tile`, `make scan-shift-top` | scan shift simulation through every chain of the final netlists |
 | `make reset-x` | four-state reset simulation of the RTL and of the synthesized netlists |
 | `make ir-top`, `make flat-timing-top` | static IR at the eight tile sites, flat timing of both levels in sta |
