@@ -24,7 +24,7 @@ run    level        commit     stage reached    WNS      TNS        hold     ove
 14     lpm_cluster  086894d    clock tree       -162.0   -21,972    +8.2     n/a       not run   not recorded        top-backend.rst
 15     lpm_cluster  086894d    global route     -185.3   -43,066    -40.6    0         not run   222,265 um2, 64%    top-backend.rst
 16     lpm_cluster  086894d    swap ECO trial   -57.9    -196       -40.7    0         not run   not recorded        top-backend.rst
-17     lpm_cluster  086894d    detailed route   n/a      n/a        n/a      0         3 (DRT)   not recorded        top-backend.rst
+17     lpm_cluster  086894d    detailed route   n/a      n/a        n/a      0         1 (DRT)   not recorded        top-backend.rst
 =====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
 
 Run 1 is at ``LEVELS`` = 8, every later run at ``LEVELS`` = 10. Run 10's
@@ -32,9 +32,9 @@ hold is in scan shift; functional hold is +5.5 ps at FF. Runs 11 to 15 use
 the routed tile's views. Run 13 kept no database, since its stage stopped on
 the router-violation check before writing one. Run 16 is the swap ECO of
 ``flow/top/eco.tcl`` tried on run 15's database with global-route
-parasitics, not on a routed one. Run 17 is the detailed route of run 15,
-still running at its 24th pass with the three violations of its 23rd when
-this table was written. The tile's
+parasitics, not on a routed one. Run 17 is the detailed route of run 15: 55
+passes in 4 hours 49 minutes on 12 threads, ending with one spacing marker
+against the monitor keep-out ring, kept as ``route_violations.odb``. The tile's
 first detailed route (after run 4) was still in its optimization passes when
 this table was written, so it has no row. Runs 5 and 6 used stand-in tile views
 with a scratch clock tree, not routed ones. Run 5's failing endpoints were all

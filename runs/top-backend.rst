@@ -4,8 +4,8 @@ Top clock tree, global route and detailed route
 The top's back end places the cluster with the routed tile's views, builds the
 clock trees, and routes. Two passes are recorded here. The first (commit
 d7b5d36) was detailed-routed to the end but kept no database. The second
-(commit 086894d) rebuilt the clock trees with delay balancing and is being
-detailed-routed as this is written.
+(commit 086894d) rebuilt the clock trees with delay balancing; its detailed
+route ended with one violation at the monitor keep-out ring.
 
 Placement
 ---------
@@ -136,19 +136,28 @@ fixed thread count should::
   pass 10:     66 violations, 19 minutes (guide tiles, 41 GB at its peak)
   pass 14:     13 violations
   pass 23:      3 violations, 4 hours 25 minutes from the start
+  pass 47:      2 violations
+  pass 49:      1 violation, through the last pass (54), 4 hours 49 minutes in all
 
 From pass 3 on, the markers left the port logic and gathered at the keep-out
 ring's edges (x = 179.5 and 220.5 um, y = 266 to 320 um), where every net
 that crosses the monitor on M7 drops to the lower layers: shorts and spacing
 against the ring on M2 to M6, and shorts with the VDD straps on M5 beside it.
-The three that stay after pass 23 are two spacing markers and a short
-against the ring on M6 at x = 220.5 um, on two nets. The global route
-does not know the ring, which is added only in the route stage, so those
-nets' guides run into it. ``flow/top/route_fix.tcl`` (``make
-route-fix-top``) takes them up: on ``route_violations.odb`` it destroys the
-wires of the nets that the last markers name, routes them again globally,
-now with the ring in the database, and in detail, and writes ``route.odb``
-once clean. It had not run when this was written.
+The three that stayed after pass 23 were two spacing markers and a short
+against the ring on M6 at x = 220.5 um, on two nets; the one left at the end
+is a spacing marker there on one of them (``net19700``, M6, at 220.50,
+296.90 um). The stage failed its router-violation check, as it should, and
+kept ``route_violations.odb``. The global route does not know the ring,
+which is added only in the route stage, so those nets' guides run into it.
+
+``flow/top/route_fix.tcl`` (``make route-fix-top``) then took the marker's
+net up: on ``route_violations.odb`` it destroyed that net's wires, routed it
+again globally, now with the ring in the database, and started a detailed
+route. That route did not stay local. Its first pass walks the whole die
+again (526 violations at 30%, 10 minutes in, 30 GB), so the fix costs
+about as much as the full route's later passes, not minutes. It was still
+running when this was written. Making the ring an obstruction ahead of
+global routing, so that no guide runs into it, is the next change to try.
 
 Timing ECO by threshold-voltage swaps
 -------------------------------------
@@ -200,6 +209,6 @@ passed (19 of 19 items of 'constrained').
 Not yet run on the top
 ----------------------
 
-Fill, GDS, extraction, the cluster's sign-off run, IR at the eight tile
-sites, flat timing and the scan shift of the routed netlist all wait for a
-clean detailed route. Setup repair at the top is also still missing.
+Fill, GDS, extraction, the swap ECO on extracted parasitics, the cluster's
+sign-off run, IR at the eight tile sites, flat timing and the scan shift of
+the routed netlist all wait for a clean detailed route.

@@ -23,9 +23,9 @@ scan shift, clock slew at TT and two data slews fail, each listed in
 balanced clock trees and globally routed with the routed tile's views. At
 global route it misses setup by 185 ps and hold by 41 ps (runs/top-backend.rst).
 A timing ECO by threshold-voltage swaps, tried at global route, takes setup
-to -58 ps. Neither full detailed route of the top has ended clean: both were
-left with three violations at the monitor keep-out's east edge, so the top
-has no GDS or sign-off run yet.
+to -58 ps. Neither full detailed route of the top has ended clean: the first
+was left with three violations and the second with one, all at the monitor
+keep-out's east edge, so the top has no GDS or sign-off run yet.
 
 ## Outlines
 
@@ -78,11 +78,13 @@ Beyond those:
   the far tile and on a request input into a port's clock gate. Hold misses
   by 40.7 ps at FF from the tiles into the top's result registers, since the
   tile feeds are balanced at SS only and those paths hold no cell a swap can
-  slow. The second full detailed route (runs/top-backend.rst) came down to
-  three violations against the keep-out ring at x = 220.5 um on M6 by its
-  23rd pass, as the first did; `make route-fix-top` reroutes the nets of
-  the remaining markers on the saved route and has not yet run. The top has
-  no GDS, IR or flat timing yet, and the cluster has no sign-off run.
+  slow. The second full detailed route (runs/top-backend.rst) took 4 hours
+  49 minutes and ended with one spacing marker against the keep-out ring at
+  x = 220.5 um on M6, kept as `route_violations.odb`. `make route-fix-top`
+  reroutes the marker's net on it, but its detailed route walks the whole
+  die again, and it had not ended when this was written. The ring is not
+  known to global routing, which sends guides into it. The top has no GDS,
+  IR or flat timing yet, and the cluster has no sign-off run.
 - The request and result port registers spread over 33 to 47 ps, not within
   30 ps (design review DR-6).
 - The detailed route's markers gather where the request ports' logic is
