@@ -222,3 +222,41 @@ proc reserve_pin_strips {} {
   }
   return $strips
 }
+
+# Scan shift held by case analysis for the flow's own repair. OpenSTA passes no
+# rising edge through a clock gate whose SE pin is held at 1, so scan_enable held
+# at its port would leave every register behind a clock gate untimed here, where
+# sign-off times them (its shift-mode hold missed by 152.7 ps at the SRAMs' write
+# data from the ring side, which the flow never saw). scan_enable is therefore
+# held at the scan flops' own SE pins only; test_mode is held at its port.
+proc set_shift_case_analysis {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend pins [$inst getName]/SE
+    }
+  }
+  unset_case_analysis [get_ports scan_enable]
+  set_case_analysis 1 [get_pins $pins]
+  set_case_analysis 1 [get_ports test_mode]
+  puts "shift case analysis: scan_enable held at [llength $pins] scan flop SE pins, test_mode at its port"
+}
+
+# Scan shift: the enables go high and the clocks are timed together, so the chains and the
+# ring-to-core crossings (the ring-side write data into the SRAMs among them) get their own
+# hold repair. The worst shift paths before and after go to <stage>_shift_hold.rpt, and the
+# functional constraints come back after it.
+proc repair_shift_hold {stage} {
+  global reports hold_margin_ps hold_buffer_percent
+  set_shift_case_analysis
+  unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  set file $reports/${stage}_shift_hold.rpt
+  report_worst_slack -min > $file
+  tee -quiet -append -file $file "report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end"
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+  report_worst_slack -min >> $file
+  tee -quiet -append -file $file "report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end"
+  tee -quiet -append -file $file "report_checks -path_delay min -fields {slew capacitance fanout} -format full_clock_expanded"
+  read_sdc $::env(SDC_FILE)
+}

@@ -233,6 +233,57 @@ close $handle
 check_result sram_clock_alignment [expr {abs($worst) <= 2 * $sram_clock_tolerance_ps}] \
   "worst SRAM clock arrival [format %+.1f $worst] ps from its target (limit [expr {2 * $sram_clock_tolerance_ps}] ps)"
 
+# In scan shift one tester clock drives both trees, and the ring's registers sat
+# about 170 ps ahead of the SRAM clocks: every write-data pin from the ring side
+# missed hold there by as much (sign-off, scan shift). The ring's tree is
+# delayed at its root by a chain of buffers until its registers' mean arrival
+# meets the core's at the slow corner. In function the two clocks are
+# asynchronous and the ring's ports have 4 ns budgets, so the delay costs nothing.
+proc clock_mean_slow_ps {clock} {
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[dict get $means slow] * 1e12}]
+}
+
+set align_master [[ord::get_db] findMaster $ring_align_buffer]
+set step $ring_align_step_ps
+for {set round 0} {$round < $ring_align_rounds} {incr round} {
+  estimate_parasitics -placement
+  set core_mean [clock_mean_slow_ps core_clk]
+  set ring_mean [clock_mean_slow_ps ring_clk]
+  set count [expr {int(floor(($core_mean - $ring_mean) / $step + 0.25))}]
+  puts [format "ring clock align round %d: ring %.1f ps, core %.1f ps, %d delay buffers of %.1f ps" \
+    $round $ring_mean $core_mean [expr {max(0, $count)}] $step]
+  if {$count < 1} {
+    break
+  }
+  set port_net [[$block findBTerm ring_clk] getNet]
+  set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [[lindex $loads 0] getAvgXY] - x y
+  set feed $port_net
+  for {set index 0} {$index < $count} {incr index} {
+    set delay [odb::dbInst_create $block $align_master ring_clock_align_${round}_$index]
+    set net [odb::dbNet_create $block ring_clock_align_${round}_$index]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set feed $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set moved [expr {[clock_mean_slow_ps ring_clk] - $ring_mean}]
+  set step [expr {$moved / $count}]
+}
+estimate_parasitics -placement
+set offset [expr {[clock_mean_slow_ps core_clk] - [clock_mean_slow_ps ring_clk]}]
+check_result ring_clock_aligned [expr {abs($offset) <= 2 * $ring_align_step_ps}] \
+  [format "ring_clk registers %+.1f ps from core_clk's mean at the slow corner (limit %d ps)" $offset [expr {2 * $ring_align_step_ps}]]
 
 # Port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1
@@ -244,20 +295,12 @@ report_worst_slack -max > $reports/cts_before_repair.rpt
 report_worst_slack -min >> $reports/cts_before_repair.rpt
 
 # setup, then hold
-repair_design
+repair_design -slew_margin $slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 
-# Scan shift: the enables go high and the clocks are timed together, so the chains and the
-# crossings get their own hold repair. The functional constraints come back after it.
-set_case_analysis 1 [get_ports {scan_enable test_mode}]
-unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-report_worst_slack -min > $reports/cts_shift_hold.rpt
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
-report_worst_slack -min >> $reports/cts_shift_hold.rpt
-read_sdc $::env(SDC_FILE)
-repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
+repair_shift_hold cts
+repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -skip_buffer_removal
 
 # legalisation
 detailed_placement

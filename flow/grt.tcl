@@ -30,9 +30,10 @@ report_worst_slack -min >> $reports/grt_before_repair.rpt
 
 # repair on global-route parasitics
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_shift_hold grt
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_incremental.drc
 

@@ -57,8 +57,16 @@ set sram_clock_tolerance_ps 12
 set sram_clock_stage_ps 55
 set sram_clock_wire_ps_per_um 0.6
 set sram_clock_max_delays 8
+# the ring's tree is delayed at its root to the core's mean arrival, by a chain of
+# buffers that each drive only the next
+set ring_align_buffer BUFx2_ASAP7_75t_L
+set ring_align_step_ps 18
+set ring_align_rounds 3
 set hold_margin_ps 10
 set hold_buffer_percent 40
+# repair_design aims this far inside each slew limit, since two pins ended 3 ps over the
+# SDC's 320 ps at SS after routing
+set slew_margin_percent 5
 
 # routing
 set signal_layers M2-M6

@@ -30,6 +30,11 @@ set port_register_spread_ps 30
 set tile_clock_tolerance_ps 30
 set hold_margin_ps 10
 set hold_buffer_percent 40
+# hold padding at global route: rounds, buffer, and the setup slack in ps that a
+# register input must keep for one more buffer (about 26 ps at the slow corner)
+set hold_pad_rounds 4
+set hold_pad_buffer BUFx2_ASAP7_75t_R
+set hold_pad_setup_cost_ps 40
 
 # routing
 # M7 is the only layer over the monitor, so signals and clocks may use it

@@ -174,7 +174,9 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffe
 
 # Scan shift: the enables go high and the clocks are timed together, so the chains and the
 # crossings get their own hold repair. The functional constraints come back after it.
-set_case_analysis 1 [get_ports {scan_enable test_mode}]
+# scan_enable is held at the scan flops only, so that the registers behind clock gates
+# stay timed (set_shift_case_analysis in flow/common.tcl).
+set_shift_case_analysis
 unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 report_worst_slack -min > $reports/cts_shift_hold.rpt

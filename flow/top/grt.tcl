@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/top/settings.tcl
 source flow/top/backend.tcl
+source flow/top/hold_pad.tcl
 
 load_stage cts {slow fast}
 read_tile_timing
@@ -13,6 +14,19 @@ foreach pattern [concat $dont_use $register_vt_dont_use] {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_max_transition 320 [current_design]
+
+# The first two full routes ended on spacing markers at the monitor's
+# keep-out, where nets dropped from M7 to M6 at its edge; a ring added only
+# for detailed routing then kept the last markers there, since the guides ran
+# into it. A half-micron ring around the keep-out on M2 to M6, inside the
+# rows' own clearance, is made here, so that global routing leaves it out too.
+set block [ord::get_db_block]
+set ring [ord::microns_to_dbu 0.5]
+lassign [monitor_box] x0 y0 x1 y1
+foreach layer {M2 M3 M4 M5 M6} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {$x0 - $ring}] [expr {$y0 - $ring}] [expr {$x1 + $ring}] [expr {$y1 + $ring}]
+}
 
 # routing resources
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -33,10 +47,12 @@ report_worst_slack -max > $reports/grt_before_repair.rpt
 report_worst_slack -min >> $reports/grt_before_repair.rpt
 
 # Hold repair on global-route parasitics (777 endpoints, -57.6 ps) made no
-# headway in 15 minutes here, so this stage mends design rules only and the
-# remaining hold misses go to sign-off.
+# headway in 15 minutes here, so this stage mends design rules, then pads the
+# register inputs that miss hold with a delay buffer each (flow/top/hold_pad.tcl).
 global_route -start_incremental
 repair_design
+set padded [pad_hold $hold_margin_ps $hold_pad_rounds $hold_pad_buffer $hold_pad_setup_cost_ps]
+puts "hold pad: $padded delay buffers"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_incremental.drc
 

@@ -7,17 +7,8 @@ source flow/top/backend.tcl
 load_stage grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The first full route ended on three M6 shorts with the monitor's keep-out,
-# where nets dropped from M7 to M6 right at its east edge. A half-micron ring
-# around the keep-out on M2 to M6, inside the rows' own clearance, keeps those
-# vias off the edge.
-set block [ord::get_db_block]
-set ring [ord::microns_to_dbu 0.5]
-lassign [monitor_box] x0 y0 x1 y1
-foreach layer {M2 M3 M4 M5 M6} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [expr {$x0 - $ring}] [expr {$y0 - $ring}] [expr {$x1 + $ring}] [expr {$y1 + $ring}]
-}
+# The half-micron ring around the monitor's keep-out on M2 to M6 comes with
+# the global-route database.
 
 # Each pass writes its markers, so a slow route can be judged while it runs.
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_iterations -verbose 1

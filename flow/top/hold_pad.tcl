@@ -1,0 +1,87 @@
+# Hold padding on global-route parasitics. Paths from the tiles' result pins
+# into the top's registers have no cell between them that a resize or a
+# threshold-voltage swap could slow, and their hold at the fast corner moves
+# by tens of ps between the tree's placement estimate and the global route.
+# Each register input that misses hold by less than the margin gets a delay
+# buffer of its own in front of it, one a round, while its setup slack keeps
+# room for the buffer's delay at the slow corner.
+
+# The endpoints of failing hold paths that are the data inputs of the top's
+# own cells, as a list of {pin-name hold-slack-ps}. Pin names are gathered
+# before any property is read, since reading one updates the timer and frees
+# the path objects.
+proc hold_pad_endpoints {margin_ps} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin_ps] {
+    lappend ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
+  }
+  set result {}
+  foreach end $ends {
+    lassign $end name slack
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[[$db_pin getMTerm] getName] ni {D SI SE}} {
+      continue
+    }
+    lappend result [list $name $slack]
+  }
+  return $result
+}
+
+# A delay buffer between a register input and its net, placed at the input.
+# It is made in the database directly: insert_buffer stops in the detailed
+# placer's legality check in a session that has not run detailed_placement.
+proc insert_pad {iterm master name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] - x y
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Returns the number of delay buffers added.
+proc pad_hold {margin_ps rounds buffer_cell setup_cost_ps} {
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set ends [hold_pad_endpoints $margin_ps]
+    # setup slack of every endpoint first, so that the timer updates once
+    set chosen {}
+    set skipped 0
+    foreach end $ends {
+      lassign $end name slack
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $setup_cost_ps} {
+        incr skipped
+      } else {
+        lappend chosen [sta::sta_to_db_pin $pin]
+      }
+    }
+    set index 0
+    foreach iterm $chosen {
+      insert_pad $iterm $master hold_pad_${round}_[incr index]
+    }
+    puts [format "hold pad round %d: %d endpoints under %+.1f ps, %d padded, %d without setup room" \
+      $round [llength $ends] $margin_ps [llength $chosen] $skipped]
+    incr added [llength $chosen]
+    if {![llength $chosen]} {
+      break
+    }
+  }
+  return $added
+}
