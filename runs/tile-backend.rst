@@ -118,6 +118,46 @@ detailed route, 8 threads              52.7 min
 .. image:: lpm_tile_routed.png
    :width: 260
 
+Third pass
+----------
+
+The tile's sign-off run of commit d7b5d36 missed hold in scan shift by
+152.7 ps at the SRAMs' write-data pins from the ring side, where the flow's
+own shift-mode repair had seen nothing. The flow held ``scan_enable`` at 1 on
+its port for that repair, and so held the SE pin of every clock gate at 1,
+through which OpenSTA passes no rising edge: the registers behind the gates,
+the ring-side write-data registers among them, had no clock in the flow's
+shift analysis. A probe on this pass's global-route database, with
+``scan_enable`` held only at the scan flops' SE pins, found the same paths
+at -169.7 ps, where the old case analysis found no path to them.
+
+Commit 91bd202 makes three changes:
+
+* the shift-mode repair holds ``scan_enable`` at the scan flops' SE pins and
+  ``test_mode`` at its port (``set_shift_case_analysis``), at the tree stage
+  and again on global-route parasitics;
+* the tree stage delays ``ring_clk``'s tree at its root until its registers'
+  mean arrival meets ``core_clk``'s at SS: 200.5 ps against 370.6 ps before,
+  -0.6 ps after, with ten ``BUFx2`` in a chain. In function the clocks are
+  asynchronous and the ring ports have 4 ns budgets;
+* ``repair_design`` aims 5% inside the slew limits.
+
+The whole tile, synthesis to views, took 45 minutes on 12 threads (commit
+91bd202), detailed routing 27 minutes, clean after its fifth pass.
+
+=====================================  ===============  ===============
+figure                                 commit 40988b5   commit 91bd202
+=====================================  ===============  ===============
+shift hold before repair, tree stage   not timed        -20.7 ps
+shift hold after repair, global route  not timed        +10.0 ps
+hold buffers, tree and global route    not recorded     1,724 and 648
+setup after global route, SS           -7.2 ps          -5.5 ps
+setup, final, SS                       +13.9 ps         +21.1 ps
+hold, final, FF                        +5.4 ps          +3.9 ps
+cells, SLVT share                      24,011, 4.9%     24,546, 4.8%
+design area                            14,650 um2, 56%  14,689 um2, 56%
+=====================================  ===============  ===============
+
 First pass, not reached
 -----------------------
 

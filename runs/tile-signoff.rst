@@ -1,6 +1,33 @@
 Tile sign-off run
 =================
 
+Latest run
+----------
+
+``signoff run signoff/lpm_tile.toml -j 4 --record`` on the routed tile of
+commit 91bd202 (the third back-end pass, runs/tile-backend.rst) took 24
+minutes and ended::
+
+  SIGNOFF OPEN lpm_tile (not signed off): 25 passed; open: ir, clocks;
+  not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Both open items stand in ``signoff/pending`` with their figures::
+
+  fail drop/VSS: 0.50743 % (at most 0.5), 3.55 mV at clkbuf_3_5_0_core_clk_regs (29.97, 132.84)
+  fail slew/func/TT: 68.339 ps (at most 60), g_level[3].u_level.out_meta[29]_DFFHQNx1_ASAP7_75t_L_D/CLK; 19 of 5301 pins over
+  fail slew/shift/TT: the same 19 pins
+
+Slack now passes in both modes at every corner: setup +21.1 ps at SS and
+hold +3.9 ps at FF. The shift-mode hold at the SRAMs' write-data pins
+(-152.7 ps in the first run below) and the two data slews over 320 ps are
+gone, and their pending rows were taken out. The clock-slew miss moved from
+11 pins at 67.7 ps to 19 pins at 68.3 ps, all behind level 3's output clock
+gate. The run's figures went to ``runs/signoff.csv`` (power 46.9 mW for the
+sustained workload, 23,684 timed endpoints).
+
+First run
+---------
+
 The first complete ``signoff run signoff/lpm_tile.toml --record`` ran on the
 routed tile of commit d7b5d36 (4 cores, 51 minutes). It ended::
 
