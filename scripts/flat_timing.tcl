@@ -16,10 +16,12 @@ set tile_spef [setting TILE_SPEF build/lpm_tile/final.spef]
 set out [setting FLAT_OUT build/lpm_cluster/reports]
 set liberty_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
 set sdc constraints/lpm_cluster.$mode.sdc
+# the functional mode's false scan tails, as sign-off reads them
+set extra_sdc [expr {$mode eq "func" ? [list constraints/lpm_cluster.func_scan.sdc] : {}}]
 set tiles 8
 
 set missing {}
-foreach file [list $top_netlist $tile_netlist $top_spef $tile_spef $sdc] {
+foreach file [list $top_netlist $tile_netlist $top_spef $tile_spef $sdc {*}$extra_sdc] {
   if {![file isfile $file]} {
     lappend missing $file
   }
@@ -70,6 +72,9 @@ set unannotated [expr {[regexp {Found (\d+) unannotated drivers} [read $handle] 
 close $handle
 
 read_sdc $sdc
+foreach file $extra_sdc {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 
 # results

@@ -8,7 +8,7 @@ gds = "build/lpm_cluster/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lpm_cluster.func.sdc", "constraints/lpm_cluster.tile_ties.sdc"]
+sdc = ["constraints/lpm_cluster.func.sdc", "constraints/lpm_cluster.func_scan.sdc", "constraints/lpm_cluster.tile_ties.sdc"]
 
 [[mode]]
 name = "shift"

@@ -25,7 +25,9 @@ source $platform_dir/setRC.tcl
 puts "eco: [rename_instance_nets] nets renamed apart from their instances"
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-# constants at the tiles' outputs, which sign-off reads in every mode too
+# the tiles' scan tails, false in the functional mode, and the constants at the
+# tiles' outputs, which sign-off reads in every mode too
+read_sdc constraints/lpm_cluster.func_scan.sdc
 read_sdc constraints/lpm_cluster.tile_ties.sdc
 set_max_transition 320 [current_design]
 foreach corner {slow fast} {

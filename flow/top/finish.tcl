@@ -46,7 +46,9 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-# constants at the tiles' outputs, which sign-off reads in every mode too
+# the tiles' scan tails, false in the functional mode, and the constants at the
+# tiles' outputs, which sign-off reads in every mode too
+read_sdc constraints/lpm_cluster.func_scan.sdc
 read_sdc constraints/lpm_cluster.tile_ties.sdc
 set_max_transition 320 [current_design]
 
