@@ -206,6 +206,57 @@ analysis; both modes read it after their own SDC in sign-off, and the ECO
 and finish stages read it after the functional one. The early run then
 passed (19 of 19 items of 'constrained').
 
+Third pass
+----------
+
+The top was rebuilt (commit 91bd202) on the tile views of the tile's third
+pass, whose ``ring_clk`` tree is now delayed to ``core_clk``'s mean (tile
+insertion at SS: 266.1 ps for ``core_clk``, 343.3 ps for ``ring_clk``).
+Three changes reach the top:
+
+* the half-micron ring around the monitor keep-out on M2 to M6 is made before
+  global routing, so that no guide runs into it (the second route's last
+  markers sat on it);
+* after global routing, each register input that misses hold by less than
+  10 ps gets a delay buffer of its own where its setup slack keeps 40 ps
+  (``flow/top/hold_pad.tcl``), in up to four rounds;
+* the shift-mode hold repair of the tree stage holds ``scan_enable`` at the
+  scan flops only, so that registers behind clock gates stay timed.
+
+Stage times on 11 threads: floorplan to placement 10 minutes, clock trees
+25, global route with the hold padding 3. The figures::
+
+  placement      setup  -4.2 ps                 hold +40.6 ps
+  clock trees    setup -285.1 ps, TNS -24,271   hold  +8.2 ps   (placement parasitics)
+  global route   setup -252.7 ps, TNS -56,917   hold -55.3 ps before padding, -39.5 ps after
+  hold padding   2,191 buffers in four rounds; 186 inputs left without setup room
+  cells          37,694, SLVT 1.6%, 222,424 um2, 64%
+  tile offsets   core_clk at SS within -43.5 and +14.5 ps of the top's mean,
+                 at FF within -65.1 and +39.3 ps
+  port registers 552, spread 33.7 ps at SS and 55.7 ps at FF
+
+The four worst setup endpoints were ``scan_out`` pins in the functional mode
+(-252.7, -246.0, -111.6 and -99.0 ps), each fed by a tile's chain 7, which
+ends on a ``ring_clk`` flop whose clock-to-output in the tile view grew with
+the tile's ring tree. Nothing samples ``scan_out`` in that mode, so commit
+0a94c2d declares those paths false in ``constraints/lpm_cluster.func_scan.sdc``,
+which sign-off, the ECO, finish and flat timing read; the stages up to the
+route of this pass ran without it.
+
+The core_clk misses (-196.6 ps and down) are the result crossbar's clock
+gates and the ports' tile choice. On the worst, the launching register
+``tile_res_port[4]`` is clocked at 1,052.9 ps at SS on global-route
+parasitics, about 120 ps after the top's mean, the capturing clock gate at
+781.3 ps, since a gate sits above its registers, and three ``BUFx5`` carry
+the data 210 ps along the spine. The hold misses left after padding are the
+result crossbar's head registers (``u_res_xbar.gen_port[1].head[*]``,
+-39.5 ps at FF), whose setup is as short as their hold, so padding skipped
+them. Both come from clock arrivals that moved between the tree's placement
+estimate and the global route; rebalancing on global-route parasitics is the
+next change to try. ``repair_timing -setup`` tried on this pass's tree
+database (placement parasitics, 3 threads) had not finished its first pass
+after 15 minutes, as before.
+
 Not yet run on the top
 ----------------------
 
