@@ -12,20 +12,19 @@ are written over a 100 MHz control ring. The design is in ASAP7 at 1.0 GHz
 
 <img src="runs/lpm_tile_routed.png" width="210" alt="routed lpm_tile: bucket banks, ten node levels and the next-hop bank, pins on the west edge">
 
-The routed tile (commit d7b5d36, `runs/lpm_tile_routed.png`): bucket banks in
+The routed tile (commit 91bd202, `runs/lpm_tile_routed.png`): bucket banks in
 the first column, node levels 0 to 3 down, 4 to 7 up, 8 and 9 and the
 next-hop bank down, all pins on the west edge that faces the spine.
 
-**The design is not signed off.** The tile has had its first complete
-`signoff run` (runs/tile-signoff.rst): 23 checks pass, and IR on VSS, hold in
-scan shift, clock slew at TT and two data slews fail, each listed in
-`signoff/pending` with its figure. The cluster's top has been placed, given
-balanced clock trees and globally routed with the routed tile's views. At
-global route it misses setup by 185 ps and hold by 41 ps (runs/top-backend.rst).
-A timing ECO by threshold-voltage swaps, tried at global route, takes setup
-to -58 ps. Neither full detailed route of the top has ended clean: the first
-was left with three violations and the second with one, all at the monitor
-keep-out's east edge, so the top has no GDS or sign-off run yet.
+**The design is not signed off.** The tile's latest `signoff run`
+(runs/tile-signoff.rst, commit 91bd202) ends SIGNOFF OPEN: 25 checks pass,
+slack among them in both modes at every corner, and two stay open in
+`signoff/pending` with their figures (IR on VSS at 0.507% against 0.5%, and
+clock slew at TT of 68.3 ps against 60 ps on 19 pins). The cluster's top has
+been rebuilt on those views through global route, where it misses setup by
+196.6 ps on its own paths and hold by 39.5 ps (runs/top-backend.rst, third
+pass), and its detailed route was running when this was written, so the top
+has no GDS or sign-off run yet.
 
 ## Outlines
 
@@ -49,22 +48,22 @@ test.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, tile | 1.0 GHz at SS, hold at FF | setup +13.9 ps at SS, hold +5.5 ps at FF in func; hold -152.7 ps in shift | tile sign-off run, commit d7b5d36 |
-| core clock, top | 1.0 GHz at SS, hold at FF | -185.3 ps setup, -40.6 ps hold at global route (commit 086894d); -57.9 ps and -40.7 ps after the swap ECO's trial on that database | runs/top-backend.rst |
+| core clock, tile | 1.0 GHz at SS, hold at FF | setup +21.1 ps at SS, hold +3.9 ps at FF, in both modes | tile sign-off run, commit 91bd202 |
+| core clock, top | 1.0 GHz at SS, hold at FF | -196.6 ps setup on the top's own paths (-252.7 ps on scan_out paths since declared false) and -39.5 ps hold at global route (commit 91bd202) | runs/top-backend.rst |
 | lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | tile sign-off run, commit d7b5d36 |
 | latency at LEVELS = 10 | at most 47 cycles | 44 | tile sign-off run, commit d7b5d36 |
 | hot tile | one lookup per cycle | 1,000 per 1,000 cycles | tile sign-off run, commit d7b5d36 |
 | coverage | 90% of lines and branches | 97.8% and 91.7% over the tile's RTL (commit d7b5d36), 98.2% and 94.3% over the cluster's (commit d7b5d36) | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control | tile 86.7% and 95% (commit d7b5d36), cluster 90% and 90% (commit d7b5d36) | sign-off mutant check |
 | cells, tile | at most 56,000 | 19,084 logic cells, 24,011 placed | tile sign-off run |
-| cells, top | at most 30,000 | 25,235 at synthesis, 35,452 at global route with buffers (commit 086894d) | runs/levels.rst, runs/top-backend.rst |
+| cells, top | at most 30,000 | 25,235 at synthesis, 37,694 at global route with buffers (commit 91bd202) | runs/levels.rst, runs/top-backend.rst |
 | tile starting utilization | 53% | 52.9%; 55.6% routed | runs/tile-placement.rst, tile sign-off run |
-| SLVT share | at most 32% per level | tile 4.9%, top 1.9% | finish and global-route reports |
+| SLVT share | at most 32% per level | tile 4.8%, top 1.6% (commit 91bd202) | finish and global-route reports |
 | scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops, shifted clean on the final netlist; top 1,461 and 1,462 | `make scan-shift-tile`, runs/top-placement.rst |
 | tile power, sustained workload | | 47.0 mW | tile sign-off run |
-| static IR, tile share | at most 0.5% | VDD passes, VSS 0.505% | tile sign-off run |
+| static IR, tile share | at most 0.5% | VDD passes, VSS 0.507% | tile sign-off run, commit 91bd202 |
 | static IR at 1.25 x peak, cluster | at most 3% per rail | not measured on the routed top | |
-| port register spread, top | at most 30 ps | 33.3 ps at SS, 35.7 ps at FF after the tree; 47.0 and 35.2 ps at global route (commit 086894d) | runs/top-backend.rst |
+| port register spread, top | at most 30 ps | 34.2 ps at SS, 44.0 ps at FF after the tree; 33.7 and 55.7 ps at global route (commit 91bd202) | runs/top-backend.rst |
 
 ## Open items
 
