@@ -257,6 +257,29 @@ next change to try. ``repair_timing -setup`` tried on this pass's tree
 database (placement parasitics, 3 threads) had not finished its first pass
 after 15 minutes, as before.
 
+The tree is built against clock wires estimated on M5 (``set_wire_rc -clock
+-layer M5``), while global routing may take clock nets down to M2. A trial
+global route of this pass's tree database with clock nets kept to M5 to M7
+(the keep-out ring and ``func_scan.sdc`` in both runs, 3 threads) held the
+balance that the tree stage made:
+
+========================================  ===============  ===============
+global route, clock layers                M2 to M7         M5 to M7
+========================================  ===============  ===============
+setup, SS                                 -183.0 ps        -157.1 ps
+total negative slack, SS                  -52,451 ps       -32,936 ps
+hold, FF, before padding                  -55.3 ps         -59.4 ps
+top registers' mean, core_clk, SS         931.4 ps         876.4 ps
+tile offsets, core_clk, SS                -45.0 to +18.7   -16.4 to +17.0
+tile offsets, core_clk, FF                -68.0 to +41.8   -23.2 to +10.1
+port register spread, SS and FF           44.7, 62.6 ps    70.3, 69.7 ps
+========================================  ===============  ===============
+
+The tree stage measured the top's registers at 858 ps, so M5 to M7 matches
+its estimate. Clock layers of M5 to M7 are the next change to the top's
+settings; the running route keeps M2 to M7, and the port registers' spread
+still needs a branch of their own.
+
 Not yet run on the top
 ----------------------
 
