@@ -78,8 +78,9 @@ VectorTest          the generator rebuilds the committed cases byte for byte,
                     results, and each case's ring file stays within its
                     command budget
 RandomCaseTest      the random case's node words are well formed, every level
-                    of every tile holds a full-size node, and its walks reach
-                    the last level of every tile
+                    of every tile holds a full-size node, its walks reach
+                    the last level of every tile, and the probe roots' walks
+                    take the paths they were built for
 ==================  ============================================================
 
 
@@ -174,7 +175,11 @@ run                drives and checks
                    expanded short prefixes. Every lookup vector is sent once
                    at full rate on all four ports, and the vectors leave every
                    node word at every exit and reach the last level of every
-                   tile. Also reads back every shard map entry.
+                   tile. Also reads back every shard map entry. Tiles 0 to 3
+                   also hold a probe root whose words have eight trie nodes
+                   at every level, node 7 at depth 3 to 7, so that lookups
+                   leave by the deep nodes and by slot 7 after an odd count of
+                   children, and take eight key bits in two successive levels.
 =================  ============================================================
 
 All runs together must stay under 40 seconds, because the gate-level runs and
@@ -261,7 +266,8 @@ run yet.
    * - model tests
      - 44 tests pass (CI)
    * - bench runs on RTL at ``LEVELS`` = 10
-     - all 12 runs pass in the tile's sign-off run (commit d7b5d36)
+     - all 12 runs pass in the tile's sign-off run (commit 91bd202) and with
+       the probe roots
    * - ``latency_cycles``
      - 44, against a limit of 47 (tile sign-off run, commit d7b5d36)
    * - ``lookups_per_kcycle``
@@ -272,9 +278,11 @@ run yet.
        (``signoff run --only lock,design,bench,coverage,mutants`` on the
        cluster, commit d7b5d36)
    * - mutants
-     - 86.7% of 30 and 95% of 20 in control logic at the tile (bars 85%
-       and 70%, tile sign-off run, commit d7b5d36), 90% and 90% at the
-       cluster (commit d7b5d36)
+     - 90% of 30 and 95% of 20 in control logic at the tile (bars 85%
+       and 70%), 100% of 30 and 90% of 20 at the cluster, both with the
+       probe roots (``signoff run --only bench,mutants``). Before them,
+       86.7% and 95% at the tile (commit 91bd202) and 90% and 90% at the
+       cluster. The survivors left are listed below.
    * - gate-level simulation
      - every run passes on the tile's synthesized and final netlists from
        three random starts and from all ones (commit d7b5d36). The first run
@@ -285,10 +293,10 @@ run yet.
    * - tile layout (placement, routing, grid, macros, DRC, LVS)
      - pass (commit d7b5d36)
    * - tile timing
-     - setup +13.9 ps at SS; hold +5.5 ps at FF in func, but -152.7 ps at SS
-       in shift on the SRAM write-data pins (see the pending list)
+     - setup +21.1 ps at SS and hold +3.9 ps at FF in both modes (tile
+       sign-off run, commit 91bd202)
    * - SLVT share
-     - tile 4.9%, top 2.0% (finish reports)
+     - tile 4.8% (commit 91bd202), top 1.6% at global route
    * - scan shift simulation
      - all 8 chains of the final tile netlist pass (662 and 663 flops,
        chain 7 with a lockup latch); the cluster's 68 chains pass on the placed netlists, not yet on the routed top
@@ -296,10 +304,29 @@ run yet.
      - passes on the RTL in every release order and on the synthesized
        netlists of both levels, after commit 5adf4a5
    * - IR at eight sites, worst site and rail
-     - not run on the routed top; the tile's own share is 0.505% on VSS and passes on VDD (tile sign-off run)
+     - not run on the routed top; the tile's own share is 0.507% on VSS and passes on VDD (tile sign-off run, commit 91bd202)
    * - flat timing, worst setup and hold slack
      - not run, since the top has no routed netlist or parasitics yet
    * - ``signoff run`` verdict, ``lpm_tile``
-     - FAIL at commit d7b5d36, 23 checks passed; ir, slack, clocks and electrical failed, each listed in ``signoff/pending`` (runs/tile-signoff.rst)
+     - OPEN at commit 91bd202, 25 checks passed; ir and clocks open, each listed in ``signoff/pending`` (runs/tile-signoff.rst)
    * - ``signoff run`` verdict, ``lpm_cluster``
      - not run; the top reached global routing (runs/top-backend.rst)
+
+Surviving mutants
+-----------------
+
+Six mutants survive the bench. None changes what the cluster's ports can see
+under the interface, and the bench reaches nothing inside the cluster.
+
+* Level 5's bank enable ignoring whether a lookup is still live (tile). A
+  finished lookup then reads the bank once more. Only power changes, because
+  the node register loads for live lookups alone.
+* The ring node's input flit buffer: entry 0's clock gate always enabled,
+  bit 31 of entry 1 inverted, and the second entry never valid (tile and
+  cluster). The ring master sends one command at a time and is always ready
+  for the reply, and a node pops its input every cycle while it receives, so
+  no buffer ever holds a flit at the cluster level. A bench that drives a
+  tile's ring ports directly would reach them.
+* Level 0's reset term of ``node_valid`` removed (cluster). The register's
+  source is reset, so it clears one cycle into a reset, and the interface's
+  core reset lasts far longer.

@@ -850,6 +850,115 @@ class RandomTile:
         return placement
 
 
+# Probe roots
+PROBE_POOL = 9
+PROBE_TILES = 4
+
+
+def probe_trie(rng, depth):
+    """Eight trie nodes in which node 0 has one child and node 7 sits at depth, numbered breadth first."""
+    if depth == 7:
+        return random_chain(rng)
+    while True:
+        root = TrieNode(0)
+        nodes = [root, TrieNode(1)]
+        root.children[rng.getrandbits(1)] = nodes[1]
+        while len(nodes) < 8:
+            open_slots = [(node, side) for node in nodes[1:] for side in (0, 1)
+                          if node.children[side] is None and node.depth < depth]
+            node, side = rng.choice(open_slots)
+            child = TrieNode(node.depth + 1)
+            node.children[side] = child
+            nodes.append(child)
+        order = [root]
+        for node in order:
+            order += [child for child in node.children if child is not None]
+        if order[7].depth == depth:
+            for number, node in enumerate(order):
+                node.number = number
+            return order
+
+
+def probe_leaf(level):
+    node = TrieNode(0)
+    node.result = True
+    return RandomWord(level, [node], [None, None])
+
+
+def probe_word(rng, level, depth):
+    order = probe_trie(rng, depth)
+    for node in order:
+        node.result = True
+    return RandomWord(level, order, [None] * len(trie_exits(order)))
+
+
+def install_probe(table, vpc, leading, levels):
+    """A root with a word of eight trie nodes at every level, each node holding a result.
+
+    Node 7 sits at depth 3 in level 0, one deeper in each level after, and from level 4 on the word is
+    a chain. External slot 0 leads on to the next level on one key bit. Slots 5 and 7 lead to leaves,
+    so the pointer of slot 7 counts an odd number of children in slots 4 to 6. In the third level from
+    the end, slot 7 leads to two more chains instead, so a lookup can take eight key bits in each of two
+    levels and still walk the last."""
+    rng = table.rng
+    spine = [probe_word(rng, level, min(7, 3 + level)) for level in range(levels)]
+    for level in range(levels - 1):
+        spine[level].children[0] = spine[level + 1]
+        spine[level].children[5] = probe_leaf(level + 1)
+        spine[level].children[7] = probe_leaf(level + 1)
+    deep = spine[levels - 3]
+    deep.children[7] = probe_word(rng, levels - 2, 7)
+    deep.children[7].children[7] = probe_word(rng, levels - 1, 7)
+
+    base, values = table.pool(vpc, True, PROBE_POOL)
+
+    def place(word, start):
+        results = sum(1 for node in word.order if node.result)
+        word.result_start = start % (PROBE_POOL - results + 1)
+        word.result_base = (base + word.result_start) % 256
+        below = [child for child in word.children if child is not None]
+        if below:
+            word.child_base = table.allocate(3 + word.level, len(below))
+            for n, child in enumerate(below):
+                child.address = (word.child_base + n) % 256
+                place(child, start + 2 * n + 1)
+
+    spine[0].address = table.allocate(2, 1, wrap=False)
+    place(spine[0], 0)
+    table.roots[(vpc, True, leading)] = spine[0]
+    table.collect(spine[0], vpc, True, leading, [], (base, values))
+
+
+def add_probes(case, levels, taken):
+    """A probe root on each of the first PROBE_TILES tiles, after the random tables. Returns its lookups.
+
+    The other tiles go without, because each probe root adds about 40 commands to the table load."""
+    rng = random.Random(808)
+    keys = []
+    flits = []
+    for tile in range(PROBE_TILES):
+        image = case.hardware.tiles[tile]
+        table = RandomTile(rng, tile, levels, {})
+        for bank in range(3 + levels):
+            table.used[bank] = {index for index, word in enumerate(image.banks[bank]) if word is not None}
+        vpc = tenant(rng, tile, taken)
+        taken.append(vpc)
+        while True:
+            leading = rng.getrandbits(32)
+            index, tag = lpm.signature(0, vpc, True, leading)
+            if image.banks[0][index] is None:
+                break
+        install_probe(table, vpc, leading, levels)
+        table.writes.append((0, index, lpm.pack_bucket([(tag, table.roots[(vpc, True, leading)].address)])))
+        for bank, word_index, word in sorted(table.writes, key=lambda item: -item[0]):
+            flits += case.tables.packet(tile, bank, word_index, word)
+        case.tables.tiles[tile].routes += table.routes
+        for _ in range(2):
+            keys += table.exit_keys(vpc, True, leading)
+    case.ring("ring.hex", flits)
+    return keys
+
+
 SIDE_RATE = 1.5
 
 
@@ -970,13 +1079,19 @@ def case_random(levels):
 
     case.ring("ring.hex", flits)
     rng.shuffle(keys)
-    case.lookups("lookups.hex", keys + misses)
+    probes = add_probes(case, levels, taken)
+    case.lookups("lookups.hex", keys + probes + misses)
     case.events = events
     hash_toggles(case)
     case.notes.append("Each tile holds %d node words on average. Node words have random shapes of up to eight trie "
                       "nodes, the deep IPv6 root of each tile walks all %d levels, and about half of the roots sit in "
                       "bank 1. Routes of one tenant and family share a short pool of next-hop words. The last %d "
                       "lookups miss at the bucket." % (words // lpm.TILES, levels, len(misses)))
+    case.notes.append("Tiles 0 to %d also hold a probe root with a word of eight trie nodes at every level, node 7 "
+                      "sitting at depth 3 to 7. Its lookups pass each level on one key bit, leave by slot 7 after an "
+                      "odd count of children in slots 4 to 6, or take eight key bits in each of levels %d and %d "
+                      "before the last. The %d probe lookups come before the misses." % (
+                          PROBE_TILES - 1, levels - 3, levels - 2, len(probes)))
     return case
 
 

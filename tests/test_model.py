@@ -522,11 +522,20 @@ class VectorTest(unittest.TestCase):
             self.assertGreater(replayed, 0, case)
 
     def test_command_budgets(self):
-        limits = {"prefixes": 400, "isolation": 80, "workload": 400, "random": 400}
+        limits = {"prefixes": 400, "isolation": 80, "workload": 400, "random": 560}
         for case, limit in limits.items():
             flits = [lpm.word_flit(word) for word in self.read_hex(os.path.join(CASES, case, "ring.hex"))]
             self.assertLessEqual(len(lpm.split_packets(flits)), limit, case)
         self.assertGreaterEqual(len(self.read_hex(os.path.join(CASES, "workload", "lookups.hex"))), 2000)
+
+
+def trie_depths(shape):
+    """Depth of every trie node of a shape bitmap, by node number."""
+    depths = [0]
+    for slot in range(16):
+        if (shape >> slot) & 1:
+            depths.append(depths[slot // 2] + 1)
+    return depths
 
 
 def node_word_errors(word, level, levels):
@@ -585,6 +594,48 @@ class RandomCaseTest(unittest.TestCase):
             for level in range(lpm.LEVELS):
                 sizes = [1 + lpm.popcount(word & 0xFFFF) for t, k, _, word in self.words() if t == tile and k == level]
                 self.assertIn(8, sizes, (tile, level))
+
+    def walks(self):
+        """(tile, level, word, key, path) for every node word that a lookup of the case walks."""
+        for vpc, ipv6, addr, status, nexthop in self.case.files["lookups.hex"][1]:
+            trace = {}
+            self.case.hardware.lookup(vpc, ipv6, addr, trace=trace)
+            if trace["root"] is None:
+                continue
+            tile = self.case.hardware.tile_of(vpc)
+            key = lpm.split_address(ipv6, addr)[1]
+            pointer = trace["root"][3]
+            for level in range(trace["levels_read"]):
+                word = self.case.hardware.tiles[tile].banks[2 + level][pointer]
+                _, child, next_key, path = lpm.walk_node(word, key)
+                yield tile, level, word, key, path
+                key = next_key
+                pointer = child
+
+    def test_probe_walks(self):
+        last_depth = set()
+        chain_sibling = set()
+        odd_before_seven = set()
+        eight_bit_exits = set()
+        for tile, level, word, key, path in self.walks():
+            shape, _, external, _, _ = lpm.unpack_node(word)
+            depth = trie_depths(shape)
+            exit_slot = 2 * path[-1] + ((key >> (31 - depth[path[-1]])) & 1)
+            rank = exit_slot - builder.popcount_below(shape, exit_slot)
+            has_child = (external >> rank) & 1 if rank < 9 else 0
+            if len(depth) == 8 and path[-1] != 7 and has_child:
+                last_depth.add((tile, depth[7]))
+            if len(depth) == 8 and depth[7] == 7 and path[-1] == 6:
+                chain_sibling.add((tile, level))
+            if rank == 7 and has_child and lpm.popcount((external >> 4) & 7) % 2:
+                odd_before_seven.add((tile, level))
+            if level == lpm.LEVELS - 3 and rank >= 7 and has_child and depth[path[-1]] == 7:
+                eight_bit_exits.add(tile)
+        tiles = range(gen_cases.PROBE_TILES)
+        self.assertTrue({(tile, d) for tile in tiles for d in range(3, 8)} <= last_depth)
+        self.assertTrue({(tile, level) for tile in tiles for level in range(4, lpm.LEVELS)} <= chain_sibling)
+        self.assertTrue({(tile, level) for tile in tiles for level in range(lpm.LEVELS - 1)} <= odd_before_seven)
+        self.assertTrue(set(tiles) <= eight_bit_exits)
 
     def test_walks_reach_every_level_of_every_tile(self):
         reached = {}
