@@ -280,6 +280,24 @@ its estimate. Clock layers of M5 to M7 are the next change to the top's
 settings; the running route keeps M2 to M7, and the port registers' spread
 still needs a branch of their own.
 
+The detailed route of this pass (12 threads) took 1 hour 53 minutes, against
+4 hours 49 minutes for the second::
+
+  pass 0: 16,501 violations, 23 minutes
+  pass 1:  3,303 violations, 35 minutes
+  pass 2:  2,844 violations, 23 minutes
+  pass 3:    124 violations, 14 minutes
+  pass 4:     22 violations
+  pass 7:      5 violations, through the last pass (64)
+
+The five left were two spacing markers and three shorts on M6, on four nets,
+all against the keep-out ring's east edge at x = 220.5 um, where M6 wires end
+on the ring. The ring only guides the router and has no shape in the layout,
+so ``make route-fix-top`` now takes it out of the database and runs the
+router's DRC over the keep-out and 20 um around it. With the ring in place
+that check finds the five markers; without it, none, and the stage wrote
+``route.odb`` with no rerouting.
+
 Not yet run on the top
 ----------------------
 
