@@ -70,34 +70,31 @@ test.
 Each miss of a sign-off check is a row of `signoff/pending` with its figure.
 Beyond those:
 
-- The top's back end is the main open item. Its clock trees are balanced
-  (core_clk's registers within 795 to 830 ps at SS). Setup is mended after
-  the route by threshold-voltage swaps only (`flow/top/eco.tcl`), which keep
-  the wires; tried at global route it left -57.9 ps on the core reset into
-  the far tile and on a request input into a port's clock gate. Hold misses
-  by 40.7 ps at FF from the tiles into the top's result registers, since the
-  tile feeds are balanced at SS only and those paths hold no cell a swap can
-  slow. The second full detailed route (runs/top-backend.rst) took 4 hours
-  49 minutes and ended with one spacing marker against the keep-out ring at
-  x = 220.5 um on M6, kept as `route_violations.odb`. `make route-fix-top`
-  reroutes the marker's net on it, but its detailed route walks the whole
-  die again, and it had not ended when this was written. The ring is not
-  known to global routing, which sends guides into it. The top has no GDS,
-  IR or flat timing yet, and the cluster has no sign-off run.
-- The request and result port registers spread over 33 to 47 ps, not within
-  30 ps (design review DR-6).
-- The detailed route's markers gather where the request ports' logic is
-  packed in the middle of the spine, and its last ones at the monitor
-  keep-out's edges, where every net that crosses the monitor on M7 drops to
-  the lower layers. A lower placement density there, and the keep-out ring
-  known to global routing, are untried.
-- The tile's scan-shift hold misses at the SRAM data pins need hold repair
-  before routing; a routed ECO with new buffers made the router start over.
-- The IR script (`make ir-top`) and the flat-timing script (`make
-  flat-timing-top`) wait for the routed top. The scan shift of the cluster's
-  68 chains has run only on the placed netlists.
-- The bench runs took 41 s in all in the tile's sign-off run, just over the
-  40 s that keeps gate simulation and mutants fast.
+- The top's timing. After the detailed route (commit 91bd202, clean once the
+  keep-out ring that only guides the router was taken out) setup missed by
+  182.2 ps at SS, and the swap ECO took it to -104.7 ps (total -252 ps).
+  Hold misses by 38.3 ps at FF at the result crossbar's head registers,
+  whose setup is as short. Both come from clock arrivals that move between
+  the tree's placement estimate and the routed clock nets. A trial with the
+  top's clock nets on M5 to M7 kept the tiles within 17 ps of the top's
+  registers where M2 to M7 let them drift by 45 ps (runs/top-backend.rst),
+  so that is the next change, with rebalancing on global-route parasitics.
+- The request and result port registers spread over 33.7 ps at SS and
+  55.7 ps at FF at global route, not within 30 ps (design review DR-6).
+  They need a clock branch of their own.
+- The tile's IR drop on VSS (0.507%) needs slightly wider straps, and 19
+  clock pins behind level 3's output clock gate see 68.3 ps of slew at TT.
+- The stages of the top up to the route do not read
+  `constraints/lpm_cluster.func_scan.sdc` yet, which makes the tiles' scan
+  tails false in the functional mode. Sign-off, the ECO, finish and flat
+  timing read it.
+- Six mutants survive the bench (doc/verification.rst, Surviving mutants):
+  they change only an extra SRAM read, the ring input buffer's second entry,
+  which the cluster never fills, and one reset term. None is visible at the
+  cluster's ports.
+- The bench runs took 41 s in all in the tile's sign-off run, and the probe
+  roots add about 5% of simulated time, over the 40 s that keeps gate
+  simulation and mutants fast.
 - Known weaknesses of the table format (level-0 capacity and the linear VPC
   hash) are listed in the specification and the design review.
 
@@ -148,7 +145,7 @@ shows each of the project's own checks failing on a bad input.
 | `make signoff` | both levels from RTL to GDS, `signoff run` of the tile and then of the cluster, and the project's own checks; fails if any step failed |
 | `make tile` | tile to routed GDS, its abstract, netlist and one timing view per corner |
 | `make top` | the cluster's top to routed GDS, from the tile's views: floorplan, grid, placement, clock trees, global and detailed route, extraction, the swap ECO, fill and GDS |
-| `make route-fix-top` | after a detailed route that ended with violations, reroutes the nets of its last markers on `route_violations.odb` and writes `route.odb` when clean |
+| `make route-fix-top` | after a detailed route that ended with violations: takes out the keep-out ring and checks its surroundings, then reroutes the nets of any markers left on `route_violations.odb`, and writes `route.odb` when clean |
 | `make scan-shift-tile`, `make scan-shift-top` | scan shift simulation through every chain of the final netlists |
 | `make reset-x` | four-state reset simulation of the RTL and of the synthesized netlists |
 | `make ir-top`, `make flat-timing-top` | static IR at the eight tile sites, flat timing of both levels in sta |
