@@ -96,6 +96,14 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "each tile's chain 7 ends on a ring_clk write data flop and goes straight to a scan_out pin. scan_out is read only by the tester in shift mode, where one clock drives both trees, and nothing samples it in functional mode"
 
+# ring_out_data bit 3 into scan_out[3], end of the top's chain 3
+[[crossing]]
+scheme = "other"
+from = ["ring_out_data_INVx1_ASAP7_75t_R_Y_3_A_DFFHQNx1_ASAP7_75t_L_QN"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the top's chain 3 ends on a ring_clk flop of the ring output register and goes straight to scan_out[3]. scan_out is read only by the tester in shift mode, where one clock drives both trees, and nothing samples it in functional mode"
+
 # u_ring_master.map_we
 [[crossing]]
 scheme = "qualified"
