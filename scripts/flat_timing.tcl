@@ -68,9 +68,28 @@ for {set tile 0} {$tile < $tiles} {incr tile} {
 set annotation $out/flat_${mode}_${corner}_annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation
 set handle [open $annotation]
-set unannotated [expr {[regexp {Found (\d+) unannotated drivers} [read $handle] -> count] ? $count : -1}]
+set text [read $handle]
 close $handle
+set unannotated -1
+set dangling 0
+if {[regexp {Found (\d+) unannotated drivers} $text -> count]} {
+  set unannotated 0
+  foreach line [lrange [split $text "\n"] 1 $count] {
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    # the tree's dummy loads (clkload*) drive nothing, so they have nothing to extract
+    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+    if {[llength $pin] && ($net in {"" NULL} || ([llength [get_pins -quiet -of_objects $net]] == 1
+        && ![llength [get_ports -quiet -of_objects $net]]))} {
+      incr dangling
+    } else {
+      incr unannotated
+    }
+  }
+}
 
+# The port budgets count from the registers' mean clock arrival, as in sign-off.
+set ::clock_tree_built 1
 read_sdc $sdc
 foreach file $extra_sdc {
   read_sdc $file
@@ -106,7 +125,7 @@ if {$unannotated != 0} {
   incr failed
 }
 set status [expr {$failed ? "FAIL" : "PASS"}]
-puts "$status flat_timing $mode $corner: setup $summary(setup) ps, hold $summary(hold) ps, $unannotated drivers without parasitics ($report)"
+puts "$status flat_timing $mode $corner: setup $summary(setup) ps, hold $summary(hold) ps, $unannotated drivers without parasitics, $dangling driving nothing ($report)"
 if {$failed} {
   exit 1
 }
