@@ -298,9 +298,53 @@ router's DRC over the keep-out and 20 um around it. With the ring in place
 that check finds the five markers; without it, none, and the stage wrote
 ``route.odb`` with no rerouting.
 
-Not yet run on the top
+Swap ECO, fill and GDS
 ----------------------
 
-Fill, GDS, extraction, the swap ECO on extracted parasitics, the cluster's
-sign-off run, IR at the eight tile sites, flat timing and the scan shift of
-the routed netlist all wait for a clean detailed route.
+On the extracted route of the third pass the swap ECO took setup from
+-182.2 ps (total -33,890 ps) to -104.7 ps (total -252 ps) in its first round,
+with 2,391 cells to SLVT. Its later rounds swapped 680 more without moving
+the worst path, and hold stayed at -38.3 ps at FF (total -6,051 ps), since
+the failing hold paths have no setup to give. The finish stage's extraction
+reads::
+
+  worst slack max -118.88      (SS)
+  worst slack min  -38.28      (FF)
+  cells 37,694: LVT 40.1%, RVT 50.1%, SLVT 9.8%; 222,424 um2, 64%
+  port registers: 552, spread 91.0 ps at SS
+  tile offsets, core_clk at SS: -23.6 to +37.8 ps
+
+The first GDS put the four west tiles, which are mirrored (FN), beside the
+die: KLayout's DEF reader placed them about their placement point without
+the tile's width, and sign-off's LVS found the eight tiles out of place.
+``flow/top/gds.py`` now moves each tile so that its outline starts where
+the DEF places it (130.464 um for each west tile).
+
+.. image:: lpm_cluster_routed.png
+   :width: 300
+
+Own checks on the routed top
+----------------------------
+
+``make flat-timing-top`` (both netlists, each tile's SPEF by ``-path``):
+
+=====  ======  ==============  ==============
+mode   corner  setup           hold
+=====  ======  ==============  ==============
+func   SS      -137.2 ps       -38.3 ps
+func   FF      +104.1 ps       -19.0 ps
+shift  SS      +5,236.1 ps     -111.5 ps
+shift  FF      +5,583.2 ps     -90.5 ps
+=====  ======  ==============  ==============
+
+Every driven net is annotated; the 3,953 dummy loads of the clock trees
+(``clkload*``) drive nothing. The functional misses are the top's own, as in
+the finish stage. In scan shift the worst hold paths end at the first stages
+of the top's reset synchronizers (``core_rst_n`` -111.5 ps, ``ring_rst_n``
+-90.3 ps at SS), and then at the tiles' queue registers. The first run of
+the script read the SDC with ideal clocks and gave -869.4 ps, which commit
+84bf958 mended.
+
+``make scan-shift-top`` shifted all 68 chains of the routed cluster (lengths
+662 to 1,462, 34 inverting) and ``make scan-shift-tile`` the tile's 8 chains
+(662 and 663), both clean.

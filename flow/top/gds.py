@@ -45,6 +45,18 @@ tile_options = pya.LoadLayoutOptions()
 tile_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 layout.read(tile_gds, tile_options)
 
+# KLayout's DEF reader puts a mirrored tile about its placement point, without the
+# tile's width, so the four west tiles (FN) came out beside the die. Each tile is
+# moved so that its outline starts at the point that the DEF gives.
+for inst in top.each_inst():
+    if inst.cell.name != "lpm_tile":
+        continue
+    box = inst.dbbox()
+    origin = inst.dcplx_trans.disp
+    if abs(box.left - origin.x) > 1e-6 or abs(box.bottom - origin.y) > 1e-6:
+        inst.transform(pya.DTrans(origin.x - box.left, origin.y - box.bottom))
+        print(f"moved lpm_tile at {origin.x:.3f} {origin.y:.3f} by {origin.x - box.left:.3f} {origin.y - box.bottom:.3f} um")
+
 merged = pya.Layout()
 merged.dbu = layout.dbu
 merged_top = merged.create_cell(design)
