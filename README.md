@@ -20,11 +20,14 @@ next-hop bank down, all pins on the west edge that faces the spine.
 (runs/tile-signoff.rst, commit 91bd202) ends SIGNOFF OPEN: 25 checks pass,
 slack among them in both modes at every corner, and two stay open in
 `signoff/pending` with their figures (IR on VSS at 0.507% against 0.5%, and
-clock slew at TT of 68.3 ps against 60 ps on 19 pins). The cluster's top has
-been rebuilt on those views through global route, where it misses setup by
-196.6 ps on its own paths and hold by 39.5 ps (runs/top-backend.rst, third
-pass), and its detailed route was running when this was written, so the top
-has no GDS or sign-off run yet.
+clock slew at TT of 68.3 ps against 60 ps on 19 pins). The cluster's top now
+has a clean detailed route and a GDS (runs/top-backend.rst, third pass),
+shown in `runs/lpm_cluster_routed.png`. After the swap ECO it misses setup by
+118.9 ps at SS and hold by 38.3 ps at FF. Its first complete `signoff run`
+was still running when this was written (runs/top-signoff.rst): the checks
+that had ended (design, structure, size, equivalence, placement, bench, RTL,
+gate simulation, coverage, mutants, grid, LVS and macros) pass, and DRC,
+timing, IR and the rest had not reported.
 
 ## Outlines
 
@@ -49,7 +52,7 @@ test.
 | target | specification | measured | where |
 |---|---|---|---|
 | core clock, tile | 1.0 GHz at SS, hold at FF | setup +21.1 ps at SS, hold +3.9 ps at FF, in both modes | tile sign-off run, commit 91bd202 |
-| core clock, top | 1.0 GHz at SS, hold at FF | -196.6 ps setup on the top's own paths (-252.7 ps on scan_out paths since declared false) and -39.5 ps hold at global route (commit 91bd202) | runs/top-backend.rst |
+| core clock, top | 1.0 GHz at SS, hold at FF | setup -118.9 ps at SS and hold -38.3 ps at FF after the route and the swap ECO (commit 91bd202); flat timing -137.2 and -38.3 ps in func at SS | runs/top-backend.rst |
 | lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | tile sign-off run, commit d7b5d36 |
 | latency at LEVELS = 10 | at most 47 cycles | 44 | tile sign-off run, commit d7b5d36 |
 | hot tile | one lookup per cycle | 1,000 per 1,000 cycles | tile sign-off run, commit d7b5d36 |
@@ -58,12 +61,12 @@ test.
 | cells, tile | at most 56,000 | 19,084 logic cells, 24,011 placed | tile sign-off run |
 | cells, top | at most 30,000 | 25,235 at synthesis, 37,694 at global route with buffers (commit 91bd202) | runs/levels.rst, runs/top-backend.rst |
 | tile starting utilization | 53% | 52.9%; 55.6% routed | runs/tile-placement.rst, tile sign-off run |
-| SLVT share | at most 32% per level | tile 4.8%, top 1.6% (commit 91bd202) | finish and global-route reports |
-| scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops, shifted clean on the final netlist; top 1,461 and 1,462 | `make scan-shift-tile`, runs/top-placement.rst |
+| SLVT share | at most 32% per level | tile 4.8%, top 9.8% after the swap ECO (commit 91bd202) | finish reports |
+| scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the routed cluster shift clean (commit 91bd202) | `make scan-shift-tile`, `make scan-shift-top` |
 | tile power, sustained workload | | 47.0 mW | tile sign-off run |
 | static IR, tile share | at most 0.5% | VDD passes, VSS 0.507% | tile sign-off run, commit 91bd202 |
 | static IR at 1.25 x peak, cluster | at most 3% per rail | not measured on the routed top | |
-| port register spread, top | at most 30 ps | 34.2 ps at SS, 44.0 ps at FF after the tree; 33.7 and 55.7 ps at global route (commit 91bd202) | runs/top-backend.rst |
+| port register spread, top | at most 30 ps | 34.2 ps at SS, 44.0 ps at FF after the tree; 91.0 and 61.5 ps routed (commit 91bd202) | runs/top-backend.rst |
 
 ## Open items
 
@@ -135,9 +138,8 @@ through global placement (`make ci-flow`), the tile floorplan and scan check,
 the top's synthesis, and `signoff run --early` on the placed tile and on the
 top's netlist. Coverage, gate simulation and everything after placement are
 left to `make signoff`, which takes hours. From an empty build folder on a
-fresh clone (commit 6948f22; later commits change only records) it took 18
-minutes on this machine while the top's detailed route shared it, and ended
-with `8 passed, 0 failed`. runs/checks.rst
+fresh clone (commit 7e0a4ea) it took 13 minutes on this machine while the
+top's detailed route shared it, and ended with `8 passed, 0 failed`. runs/checks.rst
 shows each of the project's own checks failing on a bad input.
 
 | command | what it does |
