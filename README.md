@@ -26,8 +26,8 @@ shown in `runs/lpm_cluster_routed.png`. After the swap ECO it misses setup by
 118.9 ps at SS and hold by 38.3 ps at FF. Its first complete `signoff run`
 was still running when this was written (runs/top-signoff.rst): the checks
 that had ended (design, structure, size, equivalence, placement, bench, RTL,
-gate simulation, coverage, mutants, grid, LVS and macros) pass, and DRC,
-timing, IR and the rest had not reported.
+gate simulation, coverage, mutants, grid, LVS, macros, power and DRC) pass,
+and crossings, routing, timing, electrical, clocks and IR had not reported.
 
 ## Outlines
 
@@ -138,8 +138,8 @@ through global placement (`make ci-flow`), the tile floorplan and scan check,
 the top's synthesis, and `signoff run --early` on the placed tile and on the
 top's netlist. Coverage, gate simulation and everything after placement are
 left to `make signoff`, which takes hours. From an empty build folder on a
-fresh clone (commit 7e0a4ea) it took 13 minutes on this machine while the
-top's detailed route shared it, and ended with `8 passed, 0 failed`. runs/checks.rst
+fresh clone (commit cef0a6d) it took 13 minutes on this machine while the
+cluster's sign-off run shared it, and ended with `8 passed, 0 failed`. runs/checks.rst
 shows each of the project's own checks failing on a bad input.
 
 | command | what it does |
