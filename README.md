@@ -26,8 +26,9 @@ shown in `runs/lpm_cluster_routed.png`. After the swap ECO it misses setup by
 118.9 ps at SS and hold by 38.3 ps at FF. Its first complete `signoff run`
 was still running when this was written (runs/top-signoff.rst): the checks
 that had ended (design, structure, size, equivalence, placement, bench, RTL,
-gate simulation, coverage, mutants, grid, LVS, macros, power and DRC) pass,
-and crossings, routing, timing, electrical, clocks and IR had not reported.
+gate simulation, coverage, mutants, grid, LVS, macros, power, DRC,
+parasitics and corners) pass, slack and electrical fail with pending rows,
+and crossings, routing, clocks and IR had not reported.
 
 ## Outlines
 
