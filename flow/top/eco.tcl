@@ -1,6 +1,6 @@
-# lpm_cluster timing ECO on the routed database, with extracted parasitics at
-# the slow and fast corners. Only threshold-voltage swaps: the wires stay as
-# routed, since a detailed route of the top takes hours.
+# lpm_cluster timing ECO on the routed database after the wire ECO
+# (flow/top/eco_wires.tcl), with its extracted parasitics at the slow and fast
+# corners. Only threshold-voltage swaps: the wires stay as routed.
 
 source flow/common.tcl
 source flow/top/settings.tcl
@@ -18,11 +18,13 @@ set eco_hold_margin_ps 15
 set eco_setup_margin_ps 15
 set eco_slvt_max 0.25
 
-load_stage route {slow fast}
+load_stage eco_wires {slow fast}
 read_tile_timing
 source $platform_dir/setRC.tcl
-# the same names as in the session that extracted the parasitics
+# nets apart from their instances' names, as the parasitics name them
 puts "eco: [rename_instance_nets] nets renamed apart from their instances"
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/eco_wires.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 # the tiles' scan tails, false in the functional mode, and the constants at the
@@ -31,7 +33,7 @@ read_sdc constraints/lpm_cluster.func_scan.sdc
 read_sdc constraints/lpm_cluster.tile_ties.sdc
 set_max_transition 320 [current_design]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $build/eco_wires.spef
 }
 
 proc eco_summary {file} {

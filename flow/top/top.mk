@@ -15,7 +15,7 @@ TOP_BACKEND = $(TOP_SETTINGS) flow/top/backend.tcl
 TOP := $(BUILD)/lpm_cluster
 
 .PHONY: floorplan-top pdn-top place-top report-top check-top-floorplan bumps-top ir-top flat-timing-top \
-  cts-top grt-top route-top route-fix-top eco-top finish-top gds-top top
+  cts-top grt-top route-top route-fix-top eco-wires-top eco-top finish-top gds-top top
 
 floorplan-top: $(TOP)/floorplan.odb
 pdn-top: $(TOP)/pdn.odb
@@ -25,6 +25,7 @@ check-top-floorplan: $(TOP)/reports/floorplan_targets.rpt
 cts-top: $(TOP)/cts.odb
 grt-top: $(TOP)/grt.odb
 route-top: $(TOP)/route.odb
+eco-wires-top: $(TOP)/eco_wires.odb
 eco-top: $(TOP)/eco.odb
 finish-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
@@ -62,7 +63,8 @@ $(eval $(call stage_hash,lpm_cluster,cts,$(TOP_BACKEND) flow/top/cts.tcl flow/to
 $(eval $(call stage_hash,lpm_cluster,grt,$(TOP_BACKEND) flow/top/grt.tcl flow/top/hold_pad.tcl $(SDC_lpm_cluster) $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/cts.odb))
 $(eval $(call stage_hash,lpm_cluster,route,$(TOP_BACKEND) flow/top/route.tcl $(TOP)/grt.odb))
 $(eval $(call stage_hash,lpm_cluster,extract,$(TOP_BACKEND) flow/extract.tcl flow/final_checks.tcl $(TOP)/route.odb))
-$(eval $(call stage_hash,lpm_cluster,eco,$(TOP_BACKEND) flow/top/eco.tcl flow/top/vt_swap.tcl flow/final_checks.tcl $(SDC_lpm_cluster) constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/route.odb $(TOP)/route.spef))
+$(eval $(call stage_hash,lpm_cluster,eco_wires,$(TOP_BACKEND) flow/top/eco_wires.tcl flow/top/clock_balance.tcl flow/final_checks.tcl $(SDC_lpm_cluster) constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/route.odb $(TOP)/route.spef))
+$(eval $(call stage_hash,lpm_cluster,eco,$(TOP_BACKEND) flow/top/eco.tcl flow/top/vt_swap.tcl flow/final_checks.tcl $(SDC_lpm_cluster) constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/eco_wires.odb))
 $(eval $(call stage_hash,lpm_cluster,finish,$(TOP_BACKEND) flow/top/finish.tcl flow/top/clock_vt.tcl flow/final_checks.tcl $(SDC_lpm_cluster) constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/eco.odb))
 
 $(TOP)/cts.odb: $(TOP)/cts.hash | $(LIB_DIR)/.done
@@ -90,6 +92,12 @@ route-fix-top: | $(LIB_DIR)/.done
 $(TOP)/route.spef: $(TOP)/extract.hash | $(LIB_DIR)/.done
 	mkdir -p $(TOP)/logs/top
 	$(call run_openroad,lpm_cluster,extract,top/extract)
+
+# clock arrivals, slews, setup and hold mended with new cells on the routed
+# database, and the nets that they touch routed again
+$(TOP)/eco_wires.odb: $(TOP)/eco_wires.hash | $(LIB_DIR)/.done
+	mkdir -p $(TOP)/logs/top
+	$(call run_openroad,lpm_cluster,top/eco_wires)
 
 # setup and hold by threshold-voltage swaps, without new wires
 $(TOP)/eco.odb: $(TOP)/eco.hash | $(LIB_DIR)/.done
