@@ -30,6 +30,7 @@ run    level        commit     stage reached    WNS      TNS        hold     ove
 20     lpm_cluster  91bd202    global route     -252.7   -56,917    -39.5    0         not run   222,424 um2, 64%    top-backend.rst
 21     lpm_cluster  91bd202    detailed route   n/a      n/a        n/a      0         0 (DRT)   not recorded        top-backend.rst
 22     lpm_cluster  91bd202    finish           -118.9   -393       -38.3    0         0 (DRT)   222,424 um2, 64%    top-backend.rst
+23     lpm_cluster  91bd202    sign-off         -121.7   -453       -121.5   0         0         360,000 um2 die     top-signoff.rst
 =====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
 
 Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
@@ -37,7 +38,11 @@ Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
 tile views; run 20's worst setup paths are four ``scan_out`` pins in the
 functional mode (see top-backend.rst). Run 21 ended with five markers against
 the keep-out ring, which only guides the router, and is clean without it. Run
-22 is after the swap ECO, with the scan tails false in the functional mode. Run 1 is at ``LEVELS`` = 8, every later run at ``LEVELS`` = 10. Run 10's
+22 is after the swap ECO, with the scan tails false in the functional mode.
+Run 23 is the cluster's first complete sign-off run on run 22's layout
+(SIGNOFF FAIL: clocks failed, slack and electrical open); its hold figure is
+the shift mode's at SS, the functional mode's being -38.3 ps at SS and
+-19.0 ps at FF. Run 1 is at ``LEVELS`` = 8, every later run at ``LEVELS`` = 10. Run 10's
 hold is in scan shift; functional hold is +5.5 ps at FF. Runs 11 to 15 use
 the routed tile's views. Run 13 kept no database, since its stage stopped on
 the router-violation check before writing one. Run 16 is the swap ECO of

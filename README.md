@@ -20,15 +20,16 @@ next-hop bank down, all pins on the west edge that faces the spine.
 (runs/tile-signoff.rst, commit 91bd202) ends SIGNOFF OPEN: 25 checks pass,
 slack among them in both modes at every corner, and two stay open in
 `signoff/pending` with their figures (IR on VSS at 0.507% against 0.5%, and
-clock slew at TT of 68.3 ps against 60 ps on 19 pins). The cluster's top now
-has a clean detailed route and a GDS (runs/top-backend.rst, third pass),
-shown in `runs/lpm_cluster_routed.png`. After the swap ECO it misses setup by
-118.9 ps at SS and hold by 38.3 ps at FF. Its first complete `signoff run`
-was still running when this was written (runs/top-signoff.rst): the checks
-that had ended (design, structure, size, equivalence, placement, bench, RTL,
-gate simulation, coverage, mutants, grid, LVS, macros, power, DRC,
-parasitics and corners) pass, slack and electrical fail with pending rows,
-and crossings, routing, clocks and IR had not reported.
+clock slew at TT of 68.3 ps against 60 ps on 19 pins). The cluster's top has
+a clean detailed route and a GDS (runs/top-backend.rst, third pass), shown
+in `runs/lpm_cluster_routed.png`. Its first complete `signoff run`
+(runs/top-signoff.rst, layout of commit 91bd202) ends SIGNOFF FAIL: 25
+checks pass, DRC, LVS, routing, IR and crossings among them; clocks fail
+(port register skew 57.1 ps against 50 ps, clock slew at TT 108.8 ps against
+60 ps on 62 pins), and slack (setup -121.7 ps at SS, hold -38.3 ps in the
+functional mode and -121.5 ps in shift), electrical (127 pins over the slew
+limit) and levels (the tile's own run is open) stay open. Every miss is a
+row of `signoff/pending` with its figure.
 
 ## Outlines
 
@@ -53,7 +54,7 @@ test.
 | target | specification | measured | where |
 |---|---|---|---|
 | core clock, tile | 1.0 GHz at SS, hold at FF | setup +21.1 ps at SS, hold +3.9 ps at FF, in both modes | tile sign-off run, commit 91bd202 |
-| core clock, top | 1.0 GHz at SS, hold at FF | setup -118.9 ps at SS and hold -38.3 ps at FF after the route and the swap ECO (commit 91bd202); flat timing -137.2 and -38.3 ps in func at SS | runs/top-backend.rst |
+| core clock, top | 1.0 GHz at SS, hold at FF | setup -121.7 ps at SS, hold -38.3 ps at SS and -19.0 ps at FF in the functional mode, -121.5 ps at SS in shift (layout of commit 91bd202); flat timing -137.2 and -38.3 ps in func at SS | cluster sign-off run, runs/top-signoff.rst |
 | lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | tile sign-off run, commit d7b5d36 |
 | latency at LEVELS = 10 | at most 47 cycles | 44 | tile sign-off run, commit d7b5d36 |
 | hot tile | one lookup per cycle | 1,000 per 1,000 cycles | tile sign-off run, commit d7b5d36 |
@@ -66,8 +67,8 @@ test.
 | scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the routed cluster shift clean (commit 91bd202) | `make scan-shift-tile`, `make scan-shift-top` |
 | tile power, sustained workload | | 47.0 mW | tile sign-off run |
 | static IR, tile share | at most 0.5% | VDD passes, VSS 0.507% | tile sign-off run, commit 91bd202 |
-| static IR at 1.25 x peak, cluster | at most 3% per rail | not measured on the routed top | |
-| port register spread, top | at most 30 ps | 34.2 ps at SS, 44.0 ps at FF after the tree; 91.0 and 61.5 ps routed (commit 91bd202) | runs/top-backend.rst |
+| static IR at 1.25 x peak, cluster | at most 3% per rail | the top's own grid at its measured power: 1.13% on VDD, 1.42% on VSS (sign-off IR check, layout of commit 91bd202); the eight tile sites at 1.25 x peak not yet run on the routed top | cluster sign-off run |
+| port register spread, top | at most 30 ps | 34.2 ps at SS, 44.0 ps at FF after the tree; 91.0 and 61.5 ps routed (commit 91bd202); sign-off's port skew 57.1 ps from the mean against its 50 ps | runs/top-backend.rst, cluster sign-off run |
 
 ## Open items
 
