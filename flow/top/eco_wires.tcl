@@ -38,6 +38,8 @@ set eco_cap_margin 10
 # first stages missed shift-mode hold by up to 121.5 ps at SS
 set eco_func_hold_rounds 4
 set eco_shift_hold_rounds 12
+# detailed route attempts, each after a stop on a pin without access point
+set eco_route_attempts 5
 
 load_stage route {slow fast}
 read_tile_timing
@@ -338,9 +340,45 @@ foreach layer {M2 M3 M4 M5 M6} {
   lappend ring_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$ring_box]
 }
 global_route -end_incremental -congestion_report_file $reports/eco_wires_congestion.drc
-detailed_route -output_drc $reports/eco_wires_drc.rpt -droute_end_iter $route_iterations -verbose 1
+# The detailed router can stop on a pin that it finds no access point for
+# (DRT-1231), on a net that the edits did not touch: the first try stopped
+# seven minutes in on an entry register's D pin, whose net kept its wires and
+# whose neighbours had not moved. That net's wires go too and the router
+# starts again, as often as the attempts allow.
+proc eco_detailed_route {attempts} {
+  global reports route_iterations block
+  for {set attempt 0} {$attempt < $attempts} {incr attempt} {
+    set log $reports/eco_wires_route_$attempt.log
+    set failed [catch {tee -file $log \
+      "detailed_route -output_drc $reports/eco_wires_drc.rpt -droute_end_iter $route_iterations -verbose 1"} message]
+    if {!$failed} {
+      return $attempt
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      error "detailed route stopped: $message"
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "detailed route stopped at $pin, an instance not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco_wires: route attempt $attempt stopped at $pin without an access point; wires of [$net getName] destroyed"
+    }
+  }
+  error "detailed route stopped in each of $attempts attempts"
+}
+set route_attempts [eco_detailed_route $eco_route_attempts]
 set violations [drt::detailed_route_num_drvs]
-check_result router_violations [expr {$violations == 0}] "$violations violations after the ECO's detailed route"
+check_result router_violations [expr {$violations == 0}] "$violations violations after the ECO's detailed route, [expr {$route_attempts + 1}] attempts"
 foreach obstruction $ring_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
