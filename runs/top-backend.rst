@@ -348,3 +348,57 @@ the script read the SDC with ideal clocks and gave -869.4 ps, which commit
 ``make scan-shift-top`` shifted all 68 chains of the routed cluster (lengths
 662 to 1,462, 34 inverting) and ``make scan-shift-tile`` the tile's 8 chains
 (662 and 663), both clean.
+
+Wire ECO on the routed top
+--------------------------
+
+The cluster's first complete sign-off run (runs/top-signoff.rst) traced
+every timing and clock miss to clock arrivals that the route had moved.
+``make eco-wires-top`` (``flow/top/eco_wires.tcl``) mends them on the routed
+database of the third pass, timed on the route's extracted parasitics at SS
+and FF, before the swap ECO:
+
+1. Clock sinks whose slew exceeds 50 ps at SS get a ``BUFx4`` of their own
+   near them (sign-off holds clock pins to 60 ps at TT, and on the long leaf
+   wires that break it the wire's RC sets the slew at every corner).
+2. ``core_clk``'s registers that are clocked 15 ps or more before the top's
+   mean get ``BUFx2`` delay chains as high in the tree as the registers
+   below allow (``flow/top/clock_balance.tcl``, planned at 20 ps a buffer).
+   Registers after the mean stay, since the port budgets count from it.
+3. A tile whose registers are 15 ps or more early gets a delay buffer at
+   the head of its feed.
+4. ``repair_design`` with a 10% slew and capacitance margin.
+5. Register inputs under 10 ps of hold get a ``BUFx2`` pad each while their
+   setup keeps 40 ps, in four rounds; then the same in the shift mode's
+   terms (``scan_enable`` held at the scan flops, the resets entering at
+   the mean with no delay outside), in up to twelve rounds.
+6. Only new and changed cells move in legalisation; every other cell is
+   locked. The wires of each net whose pins changed or moved are destroyed,
+   and the nets are routed again, globally and in detail, with the
+   keep-out ring in place for the routers only.
+
+``repair_timing`` was tried in this stage first. On the routed top its setup
+repair made no progress line in 10 minutes, with buffering and with sizing
+alone, as at the tree and global-route stages, so setup is left to the swap
+ECO, which now extracts the ECO's database in its own session. The
+parasitic estimate from global routes could not be mixed with the
+extracted parasitics either (``repair_design`` stopped with EST-0104), so
+the repairs time the nets that they change without wire.
+
+The stage on 12 threads, before its detailed route::
+
+  eco_wires: clock pins up to 113.0 ps of slew at SS; 201 pins over 50.0 ps on 20 nets get 37 buffers
+  eco_wires: core_clk 5574 registers from 777.9 to 900.3 ps at SS, mean 835.6 ps; 44 delay buffers
+  eco_wires: u_tile6 core_clk -17.4 ps from the top's mean at SS, 1 delay buffers
+  eco_wires: u_tile7 core_clk -27.2 ps from the top's mean at SS, 1 delay buffers
+  [INFO RSZ-0038] Inserted 87 buffers in 82 nets.
+  eco_wires: 953 hold pads in function, 98 in shift
+  eco_wires: 1221 new nets, wires of 399 changed nets destroyed
+
+Its detailed route needs about 37 GB, as much as the full route, and ran
+out of memory twice beside other jobs. The first attempt with the machine to
+itself stopped seven minutes in with DRT-1231 on
+``gen_port[2].u_port.in_data[82]``'s entry register D pin, a net that the
+edits had not touched and whose neighbours had not moved. The stage now
+keeps the router's log for each attempt, destroys the named pin's net's
+wires, and starts the router again; the second attempt got past that point.

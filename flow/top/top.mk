@@ -75,13 +75,21 @@ $(TOP)/grt.odb: $(TOP)/grt.hash | $(LIB_DIR)/.done
 	mkdir -p $(TOP)/logs/top
 	$(call run_openroad,lpm_cluster,top/grt)
 
+# A route that ends with violations keeps route_violations.odb and fails;
+# flow/top/route_fix.tcl then reroutes the nets of its markers and writes
+# route.odb when clean, so that the stages after it go on as from a clean
+# route. The stage fails only if that does not clean it.
+TOP_ROUTE_RUN = DESIGN=lpm_cluster BUILD_DIR=$(TOP) SDC_FILE=$(SDC_lpm_cluster) THREADS=$(THREADS) $(PIN) $(NICE) \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 $(TOP)/route.odb: $(TOP)/route.hash | $(LIB_DIR)/.done
 	mkdir -p $(TOP)/logs/top
-	$(call run_openroad,lpm_cluster,top/route)
+	rm -f $(TOP)/route_violations.odb
+	$(TOP_ROUTE_RUN) flow/top/route.tcl > $(TOP)/logs/top/route.log 2>&1 \
+	  || { test -f $(TOP)/route_violations.odb && echo "route left violations; rerouting their nets" \
+	       && $(TOP_ROUTE_RUN) flow/top/route_fix.tcl > $(TOP)/logs/top/route_fix.log 2>&1; } \
+	  || { tail -40 $(TOP)/logs/top/route.log; tail -20 $(TOP)/logs/top/route_fix.log 2>/dev/null; exit 1; }
 
-# A route that ends with violations keeps route_violations.odb and fails.
-# This reroutes the nets of its markers and writes route.odb when clean; the
-# stages after it then go on as from a clean route.
+# The same repair by hand, on a route_violations.odb that a route left.
 route-fix-top: | $(LIB_DIR)/.done
 	test -f $(TOP)/route_violations.odb
 	test ! -f $(TOP)/route.odb
