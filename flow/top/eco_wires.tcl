@@ -291,7 +291,20 @@ tee -quiet -append -file $reports/eco_wires_shift_hold.rpt \
   "report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end"
 puts "eco_wires: $func_pads hold pads in function, $shift_pads in shift"
 
-# Legalisation moves only the new and changed cells: the rest is locked.
+# Legalisation moves only the new and changed cells: the rest is locked. The
+# detailed router chooses pin access for each row run of abutting cells
+# together, and a new cell that abutted a run stopped two routes on a pin of
+# an untouched register (DRT-1231) whose wire met an access point that the
+# run's new choice no longer held. New cells therefore keep a site clear on
+# either side, so that they abut no run that has wires.
+set new_names {}
+foreach inst [$block getInsts] {
+  if {![dict exists $states_before [$inst getName]]} {
+    lappend new_names [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
+puts "eco_wires: [llength $new_names] new cells placed a site clear of their neighbours"
 set moved_states {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -343,8 +356,9 @@ global_route -end_incremental -congestion_report_file $reports/eco_wires_congest
 # The detailed router can stop on a pin that it finds no access point for
 # (DRT-1231), on a net that the edits did not touch: the first try stopped
 # seven minutes in on an entry register's D pin, whose net kept its wires and
-# whose neighbours had not moved. That net's wires go too and the router
-# starts again, as often as the attempts allow.
+# whose neighbours had not moved, the second in its third pass on a scan
+# input. That net's wires go too and the router starts again, as often as the
+# attempts allow.
 proc eco_detailed_route {attempts} {
   global reports route_iterations block
   for {set attempt 0} {$attempt < $attempts} {incr attempt} {

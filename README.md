@@ -75,18 +75,29 @@ test.
 Each miss of a sign-off check is a row of `signoff/pending` with its figure.
 Beyond those:
 
-- The top's timing. After the detailed route (commit 91bd202, clean once the
-  keep-out ring that only guides the router was taken out) setup missed by
-  182.2 ps at SS, and the swap ECO took it to -104.7 ps (total -252 ps).
-  Hold misses by 38.3 ps at FF at the result crossbar's head registers,
-  whose setup is as short. Both come from clock arrivals that move between
-  the tree's placement estimate and the routed clock nets. A trial with the
-  top's clock nets on M5 to M7 kept the tiles within 17 ps of the top's
-  registers where M2 to M7 let them drift by 45 ps (runs/top-backend.rst),
-  so that is the next change, with rebalancing on global-route parasitics.
-- The request and result port registers spread over 33.7 ps at SS and
-  55.7 ps at FF at global route, not within 30 ps (design review DR-6).
-  They need a clock branch of their own.
+- The top's timing and clocks. Every miss of the cluster's first complete
+  sign-off run comes from clock arrivals that the route moved (setup
+  -121.7 ps, hold -38.3 ps in function and -121.5 ps in shift, port skew
+  57.1 ps, clock slew 108.8 ps at TT; runs/top-signoff.rst). The wire ECO
+  (`make eco-wires-top`, runs/top-backend.rst) mends them on the routed
+  database; its detailed route needs about 37 GB and twice stopped on a pin
+  without access point (DRT-1231) beside new cells, so new cells are now
+  placed a site clear of their neighbours. Its result has not been through
+  sign-off yet.
+- A trial with the top's clock nets on M5 to M7 kept the tiles within 17 ps
+  of the top's registers where M2 to M7 let them drift by 45 ps
+  (runs/top-backend.rst); that is for the next full pass of the top, with
+  the request and result port registers on a clock branch of their own
+  (design review DR-6).
+- `set_shift_case_analysis` in `flow/common.tcl` builds the scan flops' SE
+  pin names from the instances' names, and the timer finds none whose name
+  has escaped brackets (at least 1,000 of each level's flops; the warning
+  stops counting there), so the tree and global-route stages' shift-mode
+  hold repair timed the functional inputs of those flops as well: more hold
+  buffers than needed, which can cost setup, never fewer. The wire
+  ECO finds the pins through their cells; the shared procedure keeps the
+  old way until the next full pass of both levels, since the recorded runs
+  were made with it.
 - The tile's IR drop on VSS (0.507%) needs slightly wider straps, and 19
   clock pins behind level 3's output clock gate see 68.3 ps of slew at TT.
 - The stages of the top up to the route do not read
