@@ -402,3 +402,18 @@ itself stopped seven minutes in with DRT-1231 on
 edits had not touched and whose neighbours had not moved. The stage now
 keeps the router's log for each attempt, destroys the named pin's net's
 wires, and starts the router again; the second attempt got past that point.
+
+New cells were then placed with a site of padding on either side, on the
+theory that a new cell abutting a row run of cells changes the access
+points that the router picks for the whole run. It did not help: that
+route stopped at once on the same D pin, and its second attempt, after
+the net's wires went, ran passes 0 and 1 (1,625 violations after pass 1)
+and stopped in pass 2 on the scan input of ``res1_tag`` bit 7, the same
+pin as the attempt before. Each restart reruns the whole route, about 45
+minutes to pass 2 on 14 threads. Both pins belong to nets that the edits
+did not touch, so the cause lies in how the router takes up the existing
+wires of a routed database, not in the new cells; the padding stays, since
+it costs nothing at this utilization. A third attempt, with both nets'
+wires gone, was routing when this was written, so the wire ECO has no
+timing result yet and the layout of commit 91bd202 stays the cluster's
+signed-off candidate.

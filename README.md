@@ -80,10 +80,10 @@ Beyond those:
   -121.7 ps, hold -38.3 ps in function and -121.5 ps in shift, port skew
   57.1 ps, clock slew 108.8 ps at TT; runs/top-signoff.rst). The wire ECO
   (`make eco-wires-top`, runs/top-backend.rst) mends them on the routed
-  database; its detailed route needs about 37 GB and twice stopped on a pin
-  without access point (DRT-1231) beside new cells, so new cells are now
-  placed a site clear of their neighbours. Its result has not been through
-  sign-off yet.
+  database. Its detailed route needs 37 to 42 GB and stops on pins without
+  access point (DRT-1231) on nets that the edits did not touch, two so far,
+  each stop costing a rerun of the whole route; it has no timing result
+  yet and has not been through sign-off.
 - A trial with the top's clock nets on M5 to M7 kept the tiles within 17 ps
   of the top's registers where M2 to M7 let them drift by 45 ps
   (runs/top-backend.rst); that is for the next full pass of the top, with
