@@ -70,3 +70,31 @@ the swap ECO's database with ``route.spef``):
 
 These call for the wire ECO on the routed database
 (``flow/top/eco_wires.tcl``, runs/top-backend.rst).
+
+Static IR at the tile sites
+---------------------------
+
+``make ir-top`` (``scripts/ir_sites.py``) ran on the same layout, with the
+bench rate of this run's report (3,893 lookups per 1,000 cycles, 0.487 per
+tile): tile power 40.4 mW (logic 19.5 mW at an activity of 0.2, SRAMs
+20.9 mW), the top's logic 35.0 mW, cluster peak 358.4 mW, scaled by 1.25.
+Each site adds the top's drop under the tile to the tile's own::
+
+  site      VDD top   tile   x1.25        VSS top   tile   x1.25
+                 mV     mV       %             mV     mV       %
+  u_tile0      5.90   4.68    1.89 pass      6.62   4.33    1.96 pass
+  u_tile4      5.59   4.68    1.83 pass      6.78   4.33    1.98 pass
+  u_tile5      5.60   4.68    1.84 pass      6.79   4.33    1.99 pass
+  (the other five between 1.83% and 1.97%)
+
+  8 of 8 sites within 3.0% on both rails
+
+The map with the bump plan is ``runs/lpm_cluster_ir.png``: each tile is
+shaded by the top's worst drop at its site and the spine node by node, from blue at no
+drop to red at the limit; bumps are outlined squares (black VDD, white VSS,
+magenta the monitor's supply). Two earlier starts in this session were
+stopped for memory beside the wire ECO's route, which needs most of the
+machine.
+
+.. image:: lpm_cluster_ir.png
+   :width: 200

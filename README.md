@@ -67,7 +67,7 @@ test.
 | scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the routed cluster shift clean (commit 91bd202) | `make scan-shift-tile`, `make scan-shift-top` |
 | tile power, sustained workload | | 47.0 mW | tile sign-off run |
 | static IR, tile share | at most 0.5% | VDD passes, VSS 0.507% | tile sign-off run, commit 91bd202 |
-| static IR at 1.25 x peak, cluster | at most 3% per rail | the top's own grid at its measured power: 1.13% on VDD, 1.42% on VSS (sign-off IR check, layout of commit 91bd202); the eight tile sites at 1.25 x peak not yet run on the routed top | cluster sign-off run |
+| static IR at 1.25 x peak, cluster | at most 3% per rail | the top's own grid at its measured power: 1.13% on VDD, 1.42% on VSS (sign-off IR check, layout of commit 91bd202); at the eight tile sites, top and tile drops added at 1.25 x peak: at most 1.89% on VDD and 1.99% on VSS, 8 of 8 pass (`make ir-top`, map in `runs/lpm_cluster_ir.png`) | cluster sign-off run, runs/top-signoff.rst |
 | port register spread, top | at most 30 ps | 34.2 ps at SS, 44.0 ps at FF after the tree; 91.0 and 61.5 ps routed (commit 91bd202); sign-off's port skew 57.1 ps from the mean against its 50 ps | runs/top-backend.rst, cluster sign-off run |
 
 ## Open items
