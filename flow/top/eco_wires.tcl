@@ -227,38 +227,7 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # that miss hold get delay buffers of their own where their setup keeps room
 # (flow/top/hold_pad.tcl), timed here on the extracted parasitics. Setup is
 # left to the swap ECO that follows on a new extraction.
-proc eco_pad_hold {rounds prefix} {
-  global hold_margin_ps hold_pad_buffer hold_pad_setup_cost_ps
-  set master [[ord::get_db] findMaster $hold_pad_buffer]
-  set added 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    set ends [hold_pad_endpoints $hold_margin_ps]
-    set chosen {}
-    set skipped 0
-    foreach end $ends {
-      lassign $end name slack
-      set pin [get_pins $name]
-      set setup [get_property $pin slack_max]
-      if {![string is double -strict $setup] || $setup < $hold_pad_setup_cost_ps} {
-        incr skipped
-      } else {
-        lappend chosen [sta::sta_to_db_pin $pin]
-      }
-    }
-    set index 0
-    foreach iterm $chosen {
-      insert_pad $iterm $master ${prefix}_${round}_[incr index]
-    }
-    puts [format "eco_wires: %s round %d, %d inputs under %+.1f ps of hold, %d padded, %d without setup room" \
-      $prefix $round [llength $ends] $hold_margin_ps [llength $chosen] $skipped]
-    incr added [llength $chosen]
-    if {![llength $chosen]} {
-      break
-    }
-  }
-  return $added
-}
-set func_pads [eco_pad_hold $eco_func_hold_rounds eco_hold_pad]
+set func_pads [pad_hold $hold_margin_ps $eco_func_hold_rounds $hold_pad_buffer $hold_pad_setup_cost_ps eco_hold_pad {}]
 eco_summary $reports/eco_wires_func.rpt
 port_register_spread $reports/eco_wires_port_registers.rpt
 tile_clock_balance $reports/eco_wires_tile_clocks.rpt
@@ -285,7 +254,7 @@ set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
 report_worst_slack -min > $reports/eco_wires_shift_hold.rpt
 tee -quiet -append -file $reports/eco_wires_shift_hold.rpt \
   "report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end"
-set shift_pads [eco_pad_hold $eco_shift_hold_rounds eco_shift_pad]
+set shift_pads [pad_hold $hold_margin_ps $eco_shift_hold_rounds $hold_pad_buffer $hold_pad_setup_cost_ps eco_shift_pad {}]
 report_worst_slack -min >> $reports/eco_wires_shift_hold.rpt
 tee -quiet -append -file $reports/eco_wires_shift_hold.rpt \
   "report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end"

@@ -52,12 +52,16 @@ proc insert_pad {iterm master name} {
   $buffer setPlacementStatus PLACED
 }
 
-# Returns the number of delay buffers added.
-proc pad_hold {margin_ps rounds buffer_cell setup_cost_ps} {
+# Returns the number of delay buffers added. Each round estimates the
+# parasitics again with the given command; the wire ECO on the routed top
+# gives none, since it times on extracted parasitics.
+proc pad_hold {margin_ps rounds buffer_cell setup_cost_ps {prefix hold_pad} {estimate {estimate_parasitics -global_routing}}} {
   set master [[ord::get_db] findMaster $buffer_cell]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -global_routing
+    if {[llength $estimate]} {
+      {*}$estimate
+    }
     set ends [hold_pad_endpoints $margin_ps]
     # setup slack of every endpoint first, so that the timer updates once
     set chosen {}
@@ -74,9 +78,9 @@ proc pad_hold {margin_ps rounds buffer_cell setup_cost_ps} {
     }
     set index 0
     foreach iterm $chosen {
-      insert_pad $iterm $master hold_pad_${round}_[incr index]
+      insert_pad $iterm $master ${prefix}_${round}_[incr index]
     }
-    puts [format "hold pad round %d: %d endpoints under %+.1f ps, %d padded, %d without setup room" \
+    puts [format "$prefix round %d: %d endpoints under %+.1f ps, %d padded, %d without setup room" \
       $round [llength $ends] $margin_ps [llength $chosen] $skipped]
     incr added [llength $chosen]
     if {![llength $chosen]} {
