@@ -31,7 +31,6 @@ module lpm_req_port (
   reg         ready_q;
   reg         in_valid;
   reg  [98:0] in_data;
-  wire        in_clk;
   wire        accept;
 
   assign accept = req_valid & ready_q;
@@ -44,14 +43,10 @@ module lpm_req_port (
       in_valid <= accept;
   end
 
-  lpm_clock_gate u_in_gate (
-    .clk         (core_clk),
-    .enable      (accept),
-    .test_enable (scan_enable),
-    .gated_clk   (in_clk)
-  );
-
-  always @(posedge in_clk)
+  // The pin register samples every cycle and only the window entries are gated:
+  // a gate on it would be clocked ahead of the core's mean arrival and leave
+  // req_valid too little of its input budget for the gate's enable setup.
+  always @(posedge core_clk)
     in_data <= {req_ipv6, req_vpc, req_addr, req_tag};
 
   // shard index

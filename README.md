@@ -60,6 +60,20 @@ coverage, mutants, gate simulation, equivalence and RTL checks on this RTL.
 From here an RTL change needs a reason from a report, a review or a failing
 test.
 
+One change has been made since. The request port's pin register
+(`lpm_req_port`, 99 bits a port) was behind a clock gate enabled by
+`req<p>_valid & req<p>_ready`. The cluster's sign-off run on the layout of
+commit 91bd202 (runs/top-signoff.rst) failed setup by 121.7 ps from
+`req0_valid` into that gate's enable, since the gate sat high in the tree and
+was clocked 160 ps ahead of the mean arrival from which the 500 ps input
+budget counts. The pin register now samples every cycle and only the six
+window entries keep their gates. Everything that reads it is qualified by
+`in_valid`, which still registers `req_valid & req_ready`, so the cluster's
+behaviour at its ports is unchanged. `signoff run signoff/lpm_cluster.toml
+--only design,bench,mutants,coverage` passed on the changed RTL: 16 of 16
+bench items, 98.2% of lines and 94.3% of branches, 100% of mutants and 90%
+of control mutants.
+
 ## Targets and results
 
 | target | specification | measured | where |
