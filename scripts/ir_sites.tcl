@@ -67,7 +67,8 @@ set handle [open $out/${level}_boxes.txt w]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    puts $handle [list [$inst getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]]
+    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    puts $handle [list [$inst getName] {*}$corners [$inst getOrient]]
   }
 }
 close $handle
