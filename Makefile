@@ -239,3 +239,4 @@ signoff:
 
 # scan shift and four-state reset simulations
 -include scripts/sim.mk
+include flow/handoff.mk

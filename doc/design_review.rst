@@ -82,9 +82,11 @@ tests/, and sign-off checks are named as the signoff command reports them.
        registers clocked 320 to 560 ps late.
      - serious as reported, not a fault as budgeted
      - None to the budget, which counts from the mean clock arrival at the port
-       registers. The port registers sit on one branch at the south edge with
-       at most 30 ps of spread.
-     - closed, no change
+       registers. The port registers must sit on one branch at the south edge
+       with at most 30 ps of spread on routed parasitics. The cluster's routed
+       layout of commit 91bd202 spread them 91.0 ps at SS (runs/top-signoff.rst),
+       so the row stays open until a routed layout meets the 30 ps.
+     - open
      - sign-off ``clocks`` and ``sdc``, flat timing script
    * - SR-1
      - A ring reset that ends just before a header makes a node drop that whole

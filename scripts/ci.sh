@@ -40,8 +40,8 @@ step reset-x make reset-x-rtl
 taskset -c 0-3 make ci-flow THREADS=4 > build/ci/flow.log 2>&1 &
 flow_pid=$!
 
-# function: lock, design, bench and mutants of the cluster
-signoff_step cluster-function signoff/lpm_cluster.toml --only lock,design,bench,mutants
+# function: lock, design, bench, mutants and coverage of the cluster
+signoff_step cluster-function signoff/lpm_cluster.toml --only lock,design,bench,mutants,coverage
 
 echo "== flow"
 if wait "$flow_pid"; then
