@@ -22,10 +22,123 @@ foreach corner {slow fast} {
 report_worst_slack -max > $reports/eco_before.rpt
 report_worst_slack -min >> $reports/eco_before.rpt
 report_tns >> $reports/eco_before.rpt
+report_check_types -max_slew -violators >> $reports/eco_before.rpt
 
-# Nothing to mend: the routed database goes on unchanged.
+# Data slews near the Liberty's 320 ps limit on the route's parasitics: each such
+# net's driver moves to a faster threshold voltage of the same footprint, so that
+# no wire changes. A swap that costs hold below the target is taken back.
+proc faster_master {master} {
+  if {[regexp {^(.*_ASAP7_75t_)R$} $master -> stem]} {
+    return [[ord::get_db] findMaster ${stem}L]
+  }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} {
+    return [[ord::get_db] findMaster ${stem}SL]
+  }
+  return "NULL"
+}
+
+set eco_slew_target_ps 300
+set eco_paths_setup 500
+set eco_hold_target_ps 10
+set slew_swaps {}
+set slew_pins 0
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+set drivers [dict create]
+foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+  if {[get_property $pin slew_max] <= $eco_slew_target_ps} {
+    continue
+  }
+  incr slew_pins
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {![[$inst getMaster] isBlock] && [faster_master [[$inst getMaster] getName]] ne "NULL"} {
+      dict set drivers [$inst getName] $inst
+    }
+  }
+}
+dict for {name inst} $drivers {
+  set old [$inst getMaster]
+  $inst swapMaster [faster_master [$old getName]]
+  if {[sta::worst_slack_cmd min] * 1e12 < min($eco_hold_target_ps, $hold_before)} {
+    $inst swapMaster $old
+    puts "eco: $name kept as [$old getName], the faster one costs hold"
+    continue
+  }
+  lappend slew_swaps [list $inst $old]
+}
+puts [format "eco: %d input pins over %d ps, %d drivers to a faster threshold voltage" \
+  $slew_pins $eco_slew_target_ps [llength $slew_swaps]]
+
+# Setup inside the margin: logic cells on such paths go to SLVT, round by round,
+# while hold keeps its target. Flat timing reads a block a few ps worse than its
+# own run, so the routed tile is given 12 ps.
+set eco_setup_target_ps 12
+set eco_setup_rounds 6
+for {set round 0} {$round < $eco_setup_rounds} {incr round} {
+  set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+  if {$setup_before >= $eco_setup_target_ps} {
+    break
+  }
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_paths_setup -endpoint_path_count 1 \
+      -slack_max $eco_setup_target_ps] {
+    lappend pins {*}[[$path_end path] pins]
+  }
+  set candidates [dict create]
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output" || [llength [get_property $pin clocks]]} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} {
+      continue
+    }
+    set inst [$db_pin getInst]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
+    if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
+      dict set candidates [$inst getName] [list $inst [[ord::get_db] findMaster ${stem}SL]]
+    }
+  }
+  set this_round {}
+  dict for {name entry} $candidates {
+    lassign $entry inst twin
+    if {$twin ne "NULL"} {
+      lappend this_round [list $inst [$inst getMaster]]
+      $inst swapMaster $twin
+    }
+  }
+  set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
+  if {![llength $this_round] || $setup_after <= $setup_before
+      || $hold_after < min($eco_hold_target_ps, $hold_before)} {
+    foreach entry $this_round {
+      lassign $entry inst old
+      $inst swapMaster $old
+    }
+    puts [format "eco: setup round %d taken back: %d cells, setup %.1f ps, hold %.1f ps" \
+      $round [llength $this_round] $setup_after $hold_after]
+    break
+  }
+  lappend slew_swaps {*}$this_round
+  puts [format "eco: setup round %d, %d cells to SLVT, setup %.1f -> %.1f ps, hold %.1f ps" \
+    $round [llength $this_round] $setup_before $setup_after $hold_after]
+}
+set slew_swapped [lmap entry $slew_swaps {[lindex $entry 0] getName}]
+
+# Nothing more to mend: the routed database goes on with these swaps alone.
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-  puts "eco: setup and hold met, no change"
+  puts "eco: setup and hold met"
+  set handle [open $reports/eco_swaps.rpt w]
+  foreach entry $slew_swaps {
+    lassign $entry inst old
+    puts $handle "[$inst getName] [$old getName] -> [[$inst getMaster] getName]"
+  }
+  close $handle
+  report_worst_slack -max > $reports/eco_after.rpt
+  report_worst_slack -min >> $reports/eco_after.rpt
+  report_check_types -max_slew -violators >> $reports/eco_after.rpt
   finish_checks eco
   write_db $build/eco.odb
   exit
@@ -41,7 +154,7 @@ proc slower_master {master} {
   return [[ord::get_db] findMaster ${stem}R]
 }
 
-set swapped {}
+set swapped $slew_swaps
 set eco_rounds 6
 set eco_paths 500
 for {set round 0} {$round < $eco_rounds} {incr round} {
@@ -56,7 +169,8 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
       if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} {
         continue
       }
-      if {[slower_master [$master getName]] ne "NULL" && [slower_master [$master getName]] ne ""} {
+      if {[slower_master [$master getName]] ne "NULL" && [slower_master [$master getName]] ne ""
+          && [$inst getName] ni $slew_swapped} {
         dict set candidates [$inst getName] $inst
       }
     }
@@ -93,6 +207,7 @@ close $handle
 report_worst_slack -max > $reports/eco_after.rpt
 report_worst_slack -min >> $reports/eco_after.rpt
 report_tns >> $reports/eco_after.rpt
+report_check_types -max_slew -violators >> $reports/eco_after.rpt
 puts [format "eco: %d cells moved to RVT, worst hold %.1f ps" [llength $swapped] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 set failed [catch {check_placement -verbose -report_file_name $reports/eco_legality.rpt} message]

@@ -69,7 +69,10 @@ set sram_clock_max_delays 8
 set ring_align_buffer BUFx2_ASAP7_75t_L
 set ring_align_step_ps 18
 set ring_align_rounds 3
-set hold_margin_ps 10
+# Hold is repaired 20 ps inside the limit: at 10 ps the routed tile kept only 2.7 ps at FF
+# (runs/tile-signoff.rst, fourth pass), and flat timing reads a block's hold a few ps
+# worse than its own run
+set hold_margin_ps 20
 set hold_buffer_percent 40
 # repair_design aims this far inside each slew limit, since two pins ended 3 ps over the
 # SDC's 320 ps at SS after routing. With the M5 straps at 4.32 um four pins still

@@ -82,21 +82,49 @@ foreach inst [$block getInsts] {
 # Order each domain along vertical strips, alternately up and down, and keep the
 # domains apart so that a chain changes clock at most once.
 set strip [ord::microns_to_dbu $scan_strip_width]
-proc snake_order {items} {
+
+# A snake over one group's members {x y payload}. The strips run left to right or right
+# to left, and the first strip up or down; the variant chosen starts nearest the point
+# where the chain stands, so that no scan input wire crosses the block between groups.
+proc snake_variant {items flip_x flip_y} {
   global strip
   set keyed {}
   foreach item $items {
     lassign $item x y
     set column [expr {$x / $strip}]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $item]
+    if {$flip_x} {
+      set column [expr {-$column}]
+    }
+    set up [expr {($column % 2 == 0) != $flip_y}]
+    lappend keyed [list $column [expr {$up ? $y : -$y}] $item]
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# the variant of a group's snake (of four made beforehand) that starts nearest the point
+proc nearest_snake {variants point} {
+  set best {}
+  set best_distance -1
+  foreach order $variants {
+    set gap [distance $point [lindex $order 0]]
+    if {$best_distance < 0 || $gap < $best_distance} {
+      set best $order
+      set best_distance $gap
+    }
+  }
+  return [list $best_distance $best]
+}
+
 # Flops behind one clock gate stay together in the chain, since the tree balances a gate's
 # own branch closely and the skew between branches would otherwise need hold buffers on
-# most shift paths.
+# most shift paths. Groups follow one another greedily: the next is the one whose snake
+# starts nearest the last flop stitched, beginning at the block's lower left corner.
 set ordered {}
+set point {0 0}
 foreach domain [concat $clock_ports unknown] {
   set groups [dict create]
   foreach flop $flops {
@@ -105,20 +133,25 @@ foreach domain [concat $clock_ports unknown] {
       dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $x $y $inst]
     }
   }
-  set centres {}
   dict for {net members} $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      incr sum_x [lindex $member 0]
-      incr sum_y [lindex $member 1]
-    }
-    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $net]
+    dict set groups $net [lmap flip {{0 0} {0 1} {1 0} {1 1}} {snake_variant $members {*}$flip}]
   }
-  foreach centre [snake_order $centres] {
-    foreach member [snake_order [dict get $groups [lindex $centre 2]]] {
+  while {[dict size $groups]} {
+    set best_net ""
+    set best_distance -1
+    dict for {net variants} $groups {
+      lassign [nearest_snake $variants $point] gap order
+      if {$best_distance < 0 || $gap < $best_distance} {
+        set best_net $net
+        set best_distance $gap
+        set best_order $order
+      }
+    }
+    foreach member $best_order {
       lappend ordered [list [lindex $member 2] $domain]
     }
+    set point [lrange [lindex $best_order end] 0 1]
+    dict unset groups $best_net
   }
 }
 set unknown [llength [lsearch -all -index 1 $ordered unknown]]
@@ -197,6 +230,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts $handle [format "%-6d %6d %8d %s" $chain [llength [lindex $chains $chain]] $chain_lockups $domains]
 }
 close $handle
+
+# the longest step between neighbours in a chain, from placement
+set longest 0
+set long_steps 0
+foreach members $chains {
+  set previous ""
+  foreach member $members {
+    set here [[lindex $member 0] getLocation]
+    if {$previous ne ""} {
+      set step [ord::dbu_to_microns [distance $previous $here]]
+      if {$step > $longest} {
+        set longest $step
+      }
+      if {$step > 50} {
+        incr long_steps
+      }
+    }
+    set previous $here
+  }
+}
+set handle [open $reports/scan_chains.rpt a]
+puts $handle [format "longest step between neighbours: %.1f um; steps over 50 um: %d" $longest $long_steps]
+close $handle
+puts [format "scan: longest step %.1f um, %d steps over 50 um" $longest $long_steps]
 
 set lengths [lmap members $chains {llength $members}]
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]

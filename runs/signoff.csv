@@ -27,16 +27,16 @@ lpm_tile,bench_levels,10
 lpm_tile,bench_lookups_per_kcycle,3893
 lpm_tile,bench_power_window_end_ns,16394
 lpm_tile,bench_power_window_start_ns,13394
-lpm_tile,cell_area_um2,3987.47
+lpm_tile,cell_area_um2,4320.42
 lpm_tile,core_area_um2,26328
 lpm_tile,die_area_um2,27053
 lpm_tile,excepted_endpoints,2581
 lpm_tile,exceptions,9
-lpm_tile,hold_slack_ns,0.003852
+lpm_tile,hold_slack_ns,0.010623
 lpm_tile,max_delays_ns,2.5
 lpm_tile,period_ns,1
-lpm_tile,power_mw,46.9448
-lpm_tile,setup_slack_ns,0.021123
+lpm_tile,power_mw,47.1406
+lpm_tile,setup_slack_ns,0.01417
 lpm_tile,synth_cells,20237
 lpm_tile,timed_endpoints,23684
-lpm_tile,wire_length_um,249244
+lpm_tile,wire_length_um,253799

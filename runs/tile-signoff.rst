@@ -1,6 +1,67 @@
 Tile sign-off run
 =================
 
+Fifth pass: scan order, hold margin, routed ECO
+-----------------------------------------------
+
+The fourth pass left four data slews up to 333.8 ps at SS against the
+Liberty's 320 ps and 2.7 ps of hold at FF. We read the four pins. One was the
+scan input of ``g_level[3]`` ``out_meta[13]``, and the routed tile of run 26
+had 67 scan-input nets over 50 um, up to 157 um, so most of the length came
+from the stitch order. The stitcher kept each clock gate's flops together but
+always started a group's snake in its lower left corner, so the step between
+two groups could cross the tile. It now starts each group with the one of its
+four snakes (strips left to right or right to left, first strip up or down)
+that begins nearest the last flop stitched, and takes the groups in that
+order. The other three pins sat on ``u_cg_node_word`` enables in
+``g_level[9]``, a weak NOR2 driving a long net, up to 4.4 ps over.
+
+Three changes went in:
+
+- the stitch order above, which also reports the longest step between
+  neighbours (119.9 um, 19 steps over 50 um in this build);
+- hold repaired 20 ps inside the limit instead of 10 ps, since flat timing
+  reads a block's hold a few ps worse than its own run;
+- the ECO stage works on the route's parasitics: the driver of any net whose
+  slew passes 300 ps moves to a faster threshold voltage of the same
+  footprint, and logic cells on paths with less than 12 ps of setup go to
+  SLVT, each only while hold keeps 10 ps.
+
+The larger hold margin cost setup. Before the ECO the routed tile had +1.9 ps
+(``g_level[1]`` ``bank_rdata[2]`` into ``node_exit_sum[37]``, launched
+behind ``u_cg_node_word`` and captured behind ``u_cg_walk_node``). The ECO
+found no slew over 300 ps and moved 38 cells to SLVT::
+
+  eco: 0 input pins over 300 ps, 0 drivers to a faster threshold voltage
+  eco: setup round 0, 38 cells to SLVT, setup 1.9 -> 14.2 ps, hold 10.6 ps
+
+``make tile THREADS=14 ROUTE_THREADS=14`` and ``signoff run
+signoff/lpm_tile.toml -j 6 --record`` (run 27) ended::
+
+  SIGNOFF PASS lpm_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The chain 7 tail moved with the new order, from a write-data flop to the
+ring output's first-flit flag, and its crossing entry follows it.
+
+========================  ==========  ==========
+figure                    run 25      run 27
+========================  ==========  ==========
+setup at SS               +21.0 ps    +14.2 ps
+hold at FF                +2.7 ps     +10.6 ps
+data slews over 320 ps    4           0
+clock slew at TT          43.7 ps     passes
+IR drop, VSS              0.298%      passes
+power                     46.9 mW     47.1 mW
+verdict                   FAIL        PASS
+========================  ==========  ==========
+
+The tile's setup repair after the shift-mode hold repair (``flow/cts.tcl``)
+runs with the scan flops' SE pins still held at 1, since ``read_sdc`` adds to
+the case values that ``set_shift_case_analysis`` set. The D pins stay timed
+there, because the Liberty's unconditioned setup arcs remain, so the effect is
+limited to the conditioned arcs, but the stage's reports after that point are
+not of the pure functional mode.
+
 Fourth pass: M5 straps, clock leaves, shift case analysis
 ---------------------------------------------------------
 

@@ -94,7 +94,7 @@ scheme = "other"
 from = ["u_tile*.scan_out[7]"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "each tile's chain 7 ends on a ring_clk write data flop and goes straight to a scan_out pin. scan_out is read only by the tester in shift mode, where one clock drives both trees, and nothing samples it in functional mode"
+reason = "each tile's chain 7 ends on a ring_clk flop (the ring output's first-flit flag) and goes straight to a scan_out pin. scan_out is read only by the tester in shift mode, where one clock drives both trees, and nothing samples it in functional mode"
 
 # ring_out_data bit 3 into scan_out[3], end of the top's chain 3
 [[crossing]]

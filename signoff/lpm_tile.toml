@@ -73,13 +73,13 @@ reason = "kept with the scan ports of the tile's interface; the reset bypass tha
 # The final netlist names most flip-flops after nets, so each entry below
 # names the RTL register that it stands for.
 
-# scan_out[7], end of chain 7 (u_ring_node.g_word[3].word[23])
+# scan_out[7], end of chain 7 (ring_out_first)
 [[crossing]]
 scheme = "other"
-from = ["access_wdata[*]_INVx1_ASAP7_75t_R_Y_A_DFFHQNx1_ASAP7_75t_L_QN"]
+from = ["ring_out_first_INVx1_ASAP7_75t_R_Y_A_DFFHQNx1_ASAP7_75t_L_QN"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "chain 7 ends on a ring_clk write data flop. scan_out is read only by the tester in shift mode, where one clock drives both trees, and nothing samples it in functional mode"
+reason = "chain 7 ends on the ring_clk flop of the ring output's first-flit flag. scan_out is read only by the tester in shift mode, where one clock drives both trees, and nothing samples it in functional mode"
 
 # u_ring_node.request into u_ring_access.u_sync_req
 [[crossing]]
