@@ -34,7 +34,7 @@ run    level        commit     stage reached    WNS      TNS        hold     ove
 24     both         754f614    make signoff     -121.7   -453       -121.5   0         0         360,000 um2 die     make-signoff.rst
 25     lpm_tile     a22e26a+   sign-off         +21.0    0          +2.7     0         0         27,053 um2 die      tile-signoff.rst
 26     lpm_tile     a22e26a+   sign-off         -40.8    -248.8     +0.3     0         0         27,053 um2 die      tile-signoff.rst
-27     lpm_tile     this pass  sign-off         +14.2    0          +10.6    0         0         27,053 um2 die      tile-signoff.rst
+27     lpm_tile     d327deb    sign-off         +14.2    0          +10.6    0         0         27,053 um2 die      tile-signoff.rst
 =====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
 
 Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended

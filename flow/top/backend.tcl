@@ -5,6 +5,15 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 50
+# Register clock pins more than 40 um from their leaf driver get a buffer of their
+# own: routed, such pins read up to 108.8 ps of clock slew at TT on leaves that the
+# placement estimate had well inside the limit.
+set clock_leaf_reach_um 40
+set clock_leaf_group_um 20
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+# the flow's own clock slew target at the slow corner, on estimated parasitics,
+# against the specification's 60 ps at TT after routing
+set clock_slew_target_ps 45
 set tile_clock_buffer BUFx12_ASAP7_75t_L
 set tile_clock_delay_buffer BUFx2_ASAP7_75t_L
 set tile_clock_max_delays 16
@@ -15,10 +24,14 @@ set tile_clock_delay_step_ps 28
 # 18 to 28 ps at the slow corner, so the first round plans with more and later
 # rounds with the mean delay that the chains before them gave
 set clock_balance_buffer BUFx2_ASAP7_75t_L
+# A chain's last buffer drives its registers: a BUFx2 there gave up to 76.9 ps
+# of clock slew at slow on 16 port registers.
+set clock_balance_drive_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step_ps 30
 # a chain may pass its target by a quarter of a buffer's delay
 set clock_balance_rounding 0.25
 set clock_balance_rounds 4
+set grt_balance_rounds 3
 # The ring's tree is delayed at its root to the core's mean, by a chain in
 # which each buffer drives only the next and adds about 18 ps.
 set clock_align_step_ps 18
@@ -35,12 +48,17 @@ set hold_buffer_percent 40
 set hold_pad_rounds 4
 set hold_pad_buffer BUFx2_ASAP7_75t_R
 set hold_pad_setup_cost_ps 40
+# Repair aims this far inside the 320 ps slew limit: on the routed top, 82 nets
+# that global routing had inside it ended up to 28% over.
+set slew_margin_percent 25
 
 # routing
 # M7 is the only layer over the monitor, so signals and clocks may use it
 # everywhere; M8 and M9 carry the grid.
 set signal_layers M2-M7
-set clock_layers M2-M7
+# Clock nets stay on M5 to M7, whose resistance the tree's estimate assumes: on
+# M2 to M7 the routed port registers spread 91 ps against 34 ps at the tree.
+set clock_layers M5-M7
 set route_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set route_iterations 64
 
@@ -154,4 +172,52 @@ proc tile_clock_balance {file} {
   }
   close $handle
   return $result
+}
+
+# Scan shift constraints for hold repair: the sign-off shift mode, with
+# scan_enable held at the scan flops' SE pins rather than at its port, since a
+# clock gate whose SE is held high passes no edge in the timer.
+proc read_shift_constraints {} {
+  global shift_sdc
+  read_sdc $shift_sdc
+  read_sdc constraints/lpm_cluster.tile_ties.sdc
+  set_max_transition 320 [current_design]
+  set_shift_case_analysis
+}
+
+# The functional mode as sign-off reads it. read_sdc adds to what is set, so what
+# the shift mode sets and the functional mode does not go first: the SE pins' case
+# values and the port delays (a 4 ns input delay on the resets otherwise stays).
+proc read_function_constraints {} {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+  if {[llength $pins]} {
+    unset_case_analysis $pins
+  }
+  unset_case_analysis [get_ports test_mode]
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  read_sdc constraints/lpm_cluster.func_scan.sdc
+  read_sdc constraints/lpm_cluster.tile_ties.sdc
+  set_max_transition 320 [current_design]
+}
+set shift_sdc [regsub {\.func\.sdc$} $::env(SDC_FILE) .shift.sdc]
+
+# Clock pins over the flow's slew target at the slow corner: {count worst-ps pin}
+proc clock_slew_over {target_ps} {
+  set count 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    set slew [expr {[get_property $pin slew_max] * 1.0}]
+    if {$slew > $target_ps} {
+      incr count
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $count $worst $worst_pin]
 }

@@ -67,6 +67,10 @@ proc clock_subtree {net arrivals target} {
       continue
     }
     set need [tcl::mathfunc::min {*}[lmap child $children {lindex $child 1}]]
+    # A chain ahead of a cell that also feeds a tile would delay that tile too.
+    if {[feeds_tiles $output_net]} {
+      set need 0.0
+    }
     lappend nodes [list $iterm $need $children]
   }
   return $nodes
@@ -75,14 +79,16 @@ proc clock_subtree {net arrivals target} {
 # A chain of delay buffers between a net and some of its sinks, placed at the
 # sinks' centre. Returns the number of buffers.
 proc insert_delay_chain {net sinks count name} {
-  global block balance_delay_master
+  global block balance_delay_master clock_balance_drive_buffer
+  set drive_master [[ord::get_db] findMaster $clock_balance_drive_buffer]
   set xs [lmap sink $sinks {lindex [$sink getAvgXY] 1}]
   set ys [lmap sink $sinks {lindex [$sink getAvgXY] 2}]
   set x [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
   set y [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
   set feed $net
   for {set step 0} {$step < $count} {incr step} {
-    set delay [odb::dbInst_create $block $balance_delay_master ${name}_$step]
+    set master [expr {$step == $count - 1 ? $drive_master : $balance_delay_master}]
+    set delay [odb::dbInst_create $block $master ${name}_$step]
     set output [odb::dbNet_create $block ${name}_$step]
     $output setSigType CLOCK
     [$delay findITerm A] connect $feed
@@ -251,4 +257,67 @@ proc clock_tree_roots {net} {
     }
   }
   return $found
+}
+
+# A delay buffer between a net and some of its sinks, placed at the first sink
+proc insert_delay {sinks name} {
+  global tile_clock_delay_buffer
+  set block [ord::get_db_block]
+  set feed [[lindex $sinks 0] getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $tile_clock_delay_buffer] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect $feed
+  [$delay findITerm Y] connect $net
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+  lassign [[lindex $sinks 0] getAvgXY] - x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+}
+
+# The input of each tile's feed buffer for a clock: {tile iterm ...}
+proc tile_feed_heads {clock} {
+  set heads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^tile_clock_u_tile(\[0-9\]+)_$clock\$" [$inst getName] -> tile]} {
+      dict set heads $tile [$inst findITerm A]
+    }
+  }
+  return $heads
+}
+
+# One round of tile balancing for a clock at the slow corner. The feeds can only
+# be made later, so every tile is brought to the latest one, or to the top's mean
+# where every tile is earlier than that. Returns the number of tiles delayed.
+proc balance_tile_feeds {clock round prefix} {
+  global tile_liberty tile_clock_tolerance_ps tile_clock_delay_step_ps
+  set heads [tile_feed_heads $clock]
+  lassign [tile_clock_offsets $clock slow $tile_liberty] mean insertion offsets
+  set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+  set earliest [tcl::mathfunc::min {*}[dict values $offsets]]
+  set target [expr {max($latest, 0.0)}]
+  puts [format "tile clock %s round %s: top registers %.1f ps, tile offsets %+.1f to %+.1f ps" \
+    $clock $round $mean $earliest $latest]
+  set added 0
+  dict for {tile offset} $offsets {
+    if {$offset < $target - $tile_clock_tolerance_ps / 2.0} {
+      set count [expr {max(1, int(($target - $offset) / $tile_clock_delay_step_ps))}]
+      for {set step 0} {$step < $count} {incr step} {
+        insert_delay [list [dict get $heads $tile]] ${prefix}_${tile}_$step
+      }
+      incr added
+    }
+  }
+  return $added
+}
+
+# Arrival at the latest tile's registers at the slow corner, in ps: its clock
+# pin's arrival plus the tile's own insertion delay
+proc latest_tile_arrival {clock} {
+  global tile_liberty
+  lassign [tile_clock_offsets $clock slow $tile_liberty] mean insertion offsets
+  return [expr {$mean + [tcl::mathfunc::max {*}[dict values $offsets]]}]
 }

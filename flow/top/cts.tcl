@@ -39,7 +39,6 @@ set_propagated_clock [all_clocks]
 # through a buffer just outside the tile's pin edge.
 set feed_master [[ord::get_db] findMaster $tile_clock_buffer]
 set offset [ord::microns_to_dbu [expr {$tile_halo + 1.0}]]
-set tile_feeds {}
 foreach entry $tile_clock_pins {
   lassign $entry clock iterm port_net
   set tile [$iterm getInst]
@@ -59,11 +58,14 @@ foreach entry $tile_clock_pins {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  dict lappend tile_feeds $clock $buffer
 }
 estimate_parasitics -placement
 repair_clock_nets
 puts "clock tree: [restore_clock_buffer_lvt] clock buffers back to LVT"
+detailed_placement
+
+# far leaves
+split_far_clock_sinks $clock_leaf_reach_um $clock_leaf_group_um $clock_leaf_buffer clock_leaf
 detailed_placement
 
 # Every register of a clock is brought to the latest one at the slow corner,
@@ -75,7 +77,9 @@ foreach clock $clock_ports {
   }
   set step $clock_balance_step_ps
   estimate_parasitics -placement
-  set target [lindex [clock_sink_spread $clock slow] 1]
+  # A tile later than every top register sets the target, since its feed starts
+  # at the port and cannot be made earlier.
+  set target [expr {max([lindex [clock_sink_spread $clock slow] 1], [latest_tile_arrival $clock])}]
   for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     estimate_parasitics -placement
     set step [clock_balance_step $clock $step]
@@ -100,57 +104,11 @@ foreach clock $clock_ports {
 
 # The tiles' registers see their pin's arrival plus the tile's own insertion
 # delay, balanced at the slow corner with delay buffers at the head of each feed.
-set delay_master [[ord::get_db] findMaster $tile_clock_delay_buffer]
-
-# A delay buffer between a net and some of its sinks, placed at the first sink
-proc insert_delay {sinks name} {
-  global block delay_master
-  set feed [[lindex $sinks 0] getNet]
-  set delay [odb::dbInst_create $block $delay_master $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$delay findITerm A] connect $feed
-  [$delay findITerm Y] connect $net
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $net
-  }
-  lassign [[lindex $sinks 0] getAvgXY] - x y
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-}
-
-set heads {}
-foreach clock $clock_ports {
-  foreach buffer [dict get $tile_feeds $clock] {
-    regexp {u_tile([0-9]+)} [$buffer getName] -> tile
-    dict set heads $clock $tile [$buffer findITerm A]
-  }
-}
-
-# Each tile is balanced on its own, since the feeds reach up the whole die. The
-# feeds can only be made later, so every tile is brought to the latest one, or
-# to the top's mean where every tile is earlier than that.
+# Each tile is balanced on its own, since the feeds reach up the whole die.
 foreach clock $clock_ports {
   for {set round 0} {$round < $tile_clock_max_delays} {incr round} {
     estimate_parasitics -placement
-    lassign [tile_clock_offsets $clock slow $tile_liberty] mean insertion offsets
-    set latest [tcl::mathfunc::max {*}[dict values $offsets]]
-    set earliest [tcl::mathfunc::min {*}[dict values $offsets]]
-    set target [expr {max($latest, 0.0)}]
-    puts [format "tile clock %s round %d: top registers %.1f ps, tile offsets %+.1f to %+.1f ps" \
-      $clock $round $mean $earliest $latest]
-    set added 0
-    dict for {tile offset} $offsets {
-      if {$offset < $target - $tile_clock_tolerance_ps / 2.0} {
-        set count [expr {max(1, int(($target - $offset) / $tile_clock_delay_step_ps))}]
-        for {set step 0} {$step < $count} {incr step} {
-          insert_delay [list [dict get $heads $clock $tile]] tile_clock_delay_${clock}_${round}_${tile}_$step
-        }
-        incr added
-      }
-    }
-    if {!$added} {
+    if {![balance_tile_feeds $clock $round tile_clock_delay_${clock}_$round]} {
       break
     }
     detailed_placement
@@ -158,9 +116,7 @@ foreach clock $clock_ports {
 }
 
 # Port budgets now count from the registers' mean arrival.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_max_transition 320 [current_design]
+read_function_constraints
 estimate_parasitics -placement
 tee -quiet -file $reports/cts_tree.rpt "report_clock_skew"
 tee -quiet -append -file $reports/cts_tree.rpt "report_clock_latency"
@@ -169,21 +125,18 @@ report_worst_slack -min >> $reports/cts_before_repair.rpt
 
 # Setup repair made no headway in 20 minutes against the tree's 413 ps of skew
 # (-236 ps before repair), so this stage mends design rules and hold only.
-repair_design
+repair_design -slew_margin $slew_margin_percent
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -allow_setup_violations
 
-# Scan shift: the enables go high and the clocks are timed together, so the chains and the
-# crossings get their own hold repair. The functional constraints come back after it.
-# scan_enable is held at the scan flops only, so that the registers behind clock gates
-# stay timed (set_shift_case_analysis in flow/common.tcl).
-set_shift_case_analysis
-unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Scan shift: the enables go high and the clocks are timed together, so the chains, the
+# crossings and the reset inputs, which bypass their synchronizers, get their own hold
+# repair in the sign-off shift mode. The functional constraints come back after it.
+read_shift_constraints
 report_worst_slack -min > $reports/cts_shift_hold.rpt
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -allow_setup_violations
 report_worst_slack -min >> $reports/cts_shift_hold.rpt
-read_sdc $::env(SDC_FILE)
-set_max_transition 320 [current_design]
+tee -quiet -append -file $reports/cts_shift_hold.rpt "report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end"
+read_function_constraints
 
 # legalisation
 detailed_placement
@@ -203,6 +156,9 @@ puts [format "port registers: spread %.1f ps at slow, %.1f ps at fast (aim %d ps
 set offsets [tile_clock_balance $reports/cts_tile_clocks.rpt]
 puts [format "tile registers: at most %+.1f ps from the top's mean on core_clk (aim %d ps), ring_clk %+.1f ps" \
   [dict get $offsets core_clk] $tile_clock_tolerance_ps [dict get $offsets ring_clk]]
+
+lassign [clock_slew_over $clock_slew_target_ps] count worst pin
+puts [format "clock slew: %d clock pins over %d ps at slow, worst %.1f ps at %s" $count $clock_slew_target_ps $worst $pin]
 
 # reports
 tee -quiet -append -file $reports/cts_tree.rpt "report_clock_skew"

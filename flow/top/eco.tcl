@@ -19,6 +19,8 @@ set eco_paths 2000
 set eco_hold_margin_ps 15
 set eco_setup_margin_ps 15
 set eco_slvt_max 0.25
+# drivers of nets whose slew passes this, short of the Liberty's 320 ps
+set eco_slew_target_ps 300
 
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
 if {$eco_input ni {route eco_wires}} {
@@ -49,12 +51,14 @@ proc eco_summary {file} {
   report_worst_slack -min >> $file
   report_tns >> $file
   report_tns -min >> $file
+  report_check_types -max_slew -violators >> $file
 }
 eco_summary $reports/eco_before.rpt
 
+set slew_swaps [slew_swap $eco_slew_target_ps $eco_hold_margin_ps $eco_slvt_max]
 set setup_swaps [vt_swap max $eco_setup_rounds $eco_paths $eco_hold_margin_ps $eco_slvt_max]
 set hold_swaps [vt_swap min $eco_hold_rounds $eco_paths $eco_setup_margin_ps $eco_slvt_max]
-write_swaps $reports/eco_swaps.rpt [concat $setup_swaps $hold_swaps]
+write_swaps $reports/eco_swaps.rpt [concat $slew_swaps $setup_swaps $hold_swaps]
 eco_summary $reports/eco_after.rpt
 puts [format "eco: %d cells to SLVT, %d to RVT; setup %.1f ps, hold %.1f ps" [llength $setup_swaps] [llength $hold_swaps] \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]

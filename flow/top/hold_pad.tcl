@@ -89,3 +89,52 @@ proc pad_hold {margin_ps rounds buffer_cell setup_cost_ps {prefix hold_pad} {est
   }
   return $added
 }
+
+# Setup slack in ps of every scan flop's D and SI pin in the current mode:
+# {pin-name slack ...}. A pin with no timed path has none.
+proc functional_setup_slacks {} {
+  set slacks {}
+  set flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+  foreach pin [concat [get_pins -quiet -of_objects $flops -filter "lib_pin_name == D"] \
+      [get_pins -quiet -of_objects $flops -filter "lib_pin_name == SI"]] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      dict set slacks [get_full_name $pin] $slack
+    }
+  }
+  return $slacks
+}
+
+# Hold padding in the scan shift mode, with the shift constraints read. The setup
+# room for each buffer comes from the functional mode, read beforehand, since a
+# register input that the shift mode pads may be on a one-cycle path; an input
+# with no functional path (a scan input) has room.
+proc pad_shift_hold {margin_ps rounds buffer_cell setup_cost_ps setup_room {prefix shift_hold_pad}} {
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set ends [hold_pad_endpoints $margin_ps]
+    set chosen {}
+    set skipped 0
+    foreach end $ends {
+      lassign $end name slack
+      if {[dict exists $setup_room $name] && [dict get $setup_room $name] < $setup_cost_ps} {
+        incr skipped
+      } else {
+        lappend chosen [sta::sta_to_db_pin [get_pins $name]]
+      }
+    }
+    set index 0
+    foreach iterm $chosen {
+      insert_pad $iterm $master ${prefix}_${round}_[incr index]
+    }
+    puts [format "$prefix round %d: %d endpoints under %+.1f ps, %d padded, %d without setup room" \
+      $round [llength $ends] $margin_ps [llength $chosen] $skipped]
+    incr added [llength $chosen]
+    if {![llength $chosen]} {
+      break
+    }
+  }
+  return $added
+}

@@ -57,7 +57,10 @@ set first_bump 25.0
 set vdd_shift -1.25
 
 # placement
-set place_density 0.70
+# Below 0.70, so that the request ports' logic at the south edge spreads: at 0.70 it
+# filled 7% of the spine with 67% of its cells, and the detailed router spent 80 of
+# its 110 minutes there (make-signoff run of commit 754f614).
+set place_density 0.55
 set setup_margin_ps 0
 set congestion_iterations 20
 set clock_ports {core_clk ring_clk}

@@ -13,6 +13,7 @@ SDC_lpm_cluster ?= $(shell sed -n 's/^set sdc_file //p' flow/lpm_cluster.cfg.tcl
 TOP_SETTINGS = $(call OPENROAD_INPUTS,lpm_cluster) flow/top/settings.tcl
 TOP_BACKEND = $(TOP_SETTINGS) flow/top/backend.tcl
 TOP := $(BUILD)/lpm_cluster
+TOP_MODE_SDC = constraints/lpm_cluster.shift.sdc constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc
 
 .PHONY: floorplan-top pdn-top place-top report-top check-top-floorplan bumps-top ir-top flat-timing-top \
   cts-top grt-top route-top route-fix-top eco-wires-top eco-top finish-top gds-top top
@@ -59,8 +60,8 @@ $(TOP)/reports/place_monitor.png: $(TOP)/place_report.hash | $(LIB_DIR)/.done
 	$(call run_openroad,lpm_cluster,top/place_report)
 
 # clock trees, routing and fill, timed with both corners' tile views
-$(eval $(call stage_hash,lpm_cluster,cts,$(TOP_BACKEND) flow/top/cts.tcl flow/top/clock_vt.tcl flow/top/clock_balance.tcl flow/clock_leaves.tcl $(SDC_lpm_cluster) $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/place.odb))
-$(eval $(call stage_hash,lpm_cluster,grt,$(TOP_BACKEND) flow/top/grt.tcl flow/top/hold_pad.tcl $(SDC_lpm_cluster) $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/cts.odb))
+$(eval $(call stage_hash,lpm_cluster,cts,$(TOP_BACKEND) flow/top/cts.tcl flow/top/clock_vt.tcl flow/top/clock_balance.tcl flow/clock_leaves.tcl $(SDC_lpm_cluster) $(TOP_MODE_SDC) $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/place.odb))
+$(eval $(call stage_hash,lpm_cluster,grt,$(TOP_BACKEND) flow/top/grt.tcl flow/top/hold_pad.tcl flow/top/clock_balance.tcl flow/clock_leaves.tcl $(SDC_lpm_cluster) $(TOP_MODE_SDC) $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/cts.odb))
 $(eval $(call stage_hash,lpm_cluster,route,$(TOP_BACKEND) flow/top/route.tcl $(TOP)/grt.odb))
 $(eval $(call stage_hash,lpm_cluster,extract,$(TOP_BACKEND) flow/extract.tcl flow/final_checks.tcl $(TOP)/route.odb))
 $(eval $(call stage_hash,lpm_cluster,eco_wires,$(TOP_BACKEND) flow/top/eco_wires.tcl flow/top/clock_balance.tcl flow/clock_leaves.tcl flow/top/hold_pad.tcl flow/final_checks.tcl $(SDC_lpm_cluster) constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/route.odb $(TOP)/route.spef))

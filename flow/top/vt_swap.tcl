@@ -179,3 +179,45 @@ proc write_swaps {file swapped} {
   }
   close $handle
 }
+
+# Data slews near the limit on the route's parasitics: each such net's driver goes
+# one step faster (RVT to LVT, LVT to SLVT), where the hold through it keeps the
+# margin and the SLVT share allows. Returns the swaps as {inst old-master}.
+proc slew_swap {target_ps margin_ps slvt_max} {
+  set drivers [dict create]
+  set pins 0
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    if {[get_property $pin slew_max] <= $target_ps} {
+      continue
+    }
+    incr pins
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set db_pin [sta::sta_to_db_pin $driver]
+      if {$db_pin ne "NULL" && [vt_swappable [$db_pin getInst]]} {
+        dict set drivers [[$db_pin getInst] getName] [$db_pin getInst]
+      }
+    }
+  }
+  set swapped {}
+  lassign [slvt_count] slvt total
+  dict for {name inst} $drivers {
+    set old [$inst getMaster]
+    set tag [expr {[string match *_ASAP7_75t_R [$old getName]] ? "L" : "SL"}]
+    set twin [vt_twin [$old getName] $tag]
+    if {$twin eq "" || [cell_slack_ps $inst min] < $margin_ps} {
+      continue
+    }
+    if {$tag eq "SL" && double($slvt + 1) / $total > $slvt_max} {
+      continue
+    }
+    $inst swapMaster $twin
+    lappend swapped [list $inst $old]
+    if {$tag eq "SL"} {
+      incr slvt
+    }
+  }
+  vt_swap_parasitics
+  puts [format "slew_swap: %d input pins over %.0f ps, %d of %d drivers one step faster" \
+    $pins $target_ps [llength $swapped] [dict size $drivers]]
+  return $swapped
+}
