@@ -380,7 +380,8 @@ level          signals and clocks      pins                 supply
                                        edge facing the      on M6. M5 at 5.4 um in the tile of commit
                                        spine                91bd202, 4.32 um on the flow as committed
 top            M2 to M7, only M7 over  M5, south edge of    M1 and M2 rails, M5 and M6 straps in the spine,
-               the tiles               the spine            M7 straps down to the tiles' M6 pins, M8 and M9
+               the tiles; clocks M5    the spine            M7 straps down to the tiles' M6 pins, M8 and M9
+               to M7 from this pass
                                                             over the whole die but the keep-out, bumps on M9
 =============  ======================  ===================  ==================================================
 
@@ -402,9 +403,9 @@ run                                                 verdict
 ==================================================  ===========================================================
 tile sign-off run, commit 91bd202, run 18           SIGNOFF OPEN: 25 passed; open: ir, clocks. The cluster
                                                     is built on this tile.
-tile fourth pass, flow as committed, run 25         SIGNOFF FAIL: 24 passed, electrical failed on four
-                                                    slews (ir and clocks failed only on pending rows
-                                                    left with nothing to cover, since removed)
+tile fourth pass, run 25                            SIGNOFF FAIL: 24 passed, electrical failed on four
+                                                    slews
+tile fifth pass, commit d327deb, run 27             SIGNOFF PASS: 28 passed
 cluster sign-off run, layout of commit 91bd202,     SIGNOFF FAIL: 25 passed; failed: clocks; open: slack,
 run 23                                              electrical, levels
 make-signoff run of commit 754f614, run 24          tile SIGNOFF OPEN (open: ir, clocks), cluster SIGNOFF
@@ -417,9 +418,8 @@ Each miss is a row of ``signoff/pending`` with its figure:
 =================================  =====================================================================
 check                              miss
 =================================  =====================================================================
-tile slew                          333.8 ps at SS against 320 ps on 4 pins (run 25)
-cluster setup, func                -121.7 ps at SS, ``req0_valid`` into port 0's input clock gate,
-                                   26 of 13,188 endpoints
+cluster setup, func                -121.7 ps at SS, ``req0_valid`` into port 0's input clock gate
+                                   (removed by the RTL change since), 26 of 13,188 endpoints
 cluster hold, func                 -38.3 ps at SS, -19.0 ps at FF, 228 endpoints, port 0's input
                                    registers into its entry registers
 cluster hold, shift                -121.5 ps at SS, -88.9 ps at FF, ``core_rst_n`` into the first
@@ -441,18 +441,14 @@ Beyond the pending rows these items are open:
   pads. Its detailed route needs 37 to 42 GB and has stopped twice on pins
   without access point (DRT-1231), so it has no timing result yet and runs
   only with ``TOP_WIRE_ECO=1``.
-* A trial global route with the top's clock nets on M5 to M7 kept the tiles
-  within 17 ps of the top's registers, where M2 to M7 let them drift by
-  45 ps. That setting, and a clock branch of their own for the request and
-  result port registers (*nimba-lpm design review*, DR-6), are for the next
-  pass of the top.
-* The top has not been rebuilt on the tile of the committed flow (M5 straps
-  at 4.32 um, buffers for far register clock pins) nor with the corrected
-  shift-mode case analysis, which now finds every scan flop's SE pin. Every
-  cluster figure here is on the tile of commit 91bd202.
-* The top's stages up to the route do not yet read
-  ``constraints/lpm_cluster.func_scan.sdc``. Sign-off, the ECO, finish and
-  flat timing read it.
+* The top has been rebuilt to global route on the signed-off tile of commit
+  d327deb with clock nets on M5 to M7, a second clock balance on global-route
+  parasitics and shift-mode hold padding (run 29): port registers spread
+  33.2 ps, hold met in both modes, tiles within 15.2 ps of the top's mean,
+  but setup -173.4 ps on the reset distribution to the north tiles and about
+  -120 ps in the ports' tile selection. No routed layout exists on this tile
+  yet, so the pending figures above are those of the tile of commit 91bd202.
+* The tile itself is signed off (run 27, SIGNOFF PASS).
 * The limits of the table format (level-0 capacity and the linear VPC hash)
   are listed in *nimba-lpm specification*, section Known weaknesses. They
   reduce how many routes fit in a tile and never change a result.

@@ -35,6 +35,8 @@ run    level        commit     stage reached    WNS      TNS        hold     ove
 25     lpm_tile     a22e26a+   sign-off         +21.0    0          +2.7     0         0         27,053 um2 die      tile-signoff.rst
 26     lpm_tile     a22e26a+   sign-off         -40.8    -248.8     +0.3     0         0         27,053 um2 die      tile-signoff.rst
 27     lpm_tile     d327deb    sign-off         +14.2    0          +10.6    0         0         27,053 um2 die      tile-signoff.rst
+28     lpm_cluster  0d4eb0b+   global route     n/a      n/a        -16.9    0         not run   not recorded        top-closure.rst
+29     lpm_cluster  9c3477e    global route     -173.4   -27,072    +4.8     0         not run   222,654 um2, 64%    top-closure.rst
 =====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
 
 Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended

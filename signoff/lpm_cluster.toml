@@ -96,13 +96,13 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "each tile's chain 7 ends on a ring_clk flop (the ring output's first-flit flag) and goes straight to a scan_out pin. scan_out is read only by the tester in shift mode, where one clock drives both trees, and nothing samples it in functional mode"
 
-# ring_out_data bit 3 into scan_out[3], end of the top's chain 3
+# link_data[12] into scan_out[3], end of the top's chain 3
 [[crossing]]
 scheme = "other"
-from = ["ring_out_data_INVx1_ASAP7_75t_R_Y_3_A_DFFHQNx1_ASAP7_75t_L_QN"]
+from = ["link_data[12]_INVx1_ASAP7_75t_R_Y_A_DFFHQNx1_ASAP7_75t_L_QN_D_AO21x1_ASAP7_75t_R_Y_A1_NAND2x1_ASAP7_75t_R_Y_B_OA222x2_ASAP7_75t_R_Y_B2_DFFHQNx1_ASAP7_75t_L_QN"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the top's chain 3 ends on a ring_clk flop of the ring output register and goes straight to scan_out[3]. scan_out is read only by the tester in shift mode, where one clock drives both trees, and nothing samples it in functional mode"
+reason = "the top's chain 3 ends on a ring_clk flop of the ring master's link register and goes straight to scan_out[3]. scan_out is read only by the tester in shift mode, where one clock drives both trees, and nothing samples it in functional mode"
 
 # u_ring_master.map_we
 [[crossing]]

@@ -1,0 +1,312 @@
+Top closure pass on the signed-off tile
+=======================================
+
+This pass rebuilds the cluster on the tile of run 27 (commit d327deb, SIGNOFF
+PASS) and takes the cluster's open items class by class. The earlier figures
+are those of the cluster's sign-off run on the layout of commit 91bd202
+(runs/top-signoff.rst) and of the make-signoff run of commit 754f614 (run 24).
+
+Setup into the pin register's clock gate
+----------------------------------------
+
+``req<p>_valid`` went through one AND into the enable of the clock gate of the
+99-bit pin register. The gate sat high in the tree, clocked 160 ps ahead of the
+mean arrival from which the 500 ps input budget counts, and its enable setup at
+a 119 ps clock slew was 91 ps, so the path failed by 121.7 ps at SS. Of the two
+cures, placing and cloning the gate at its registers would still leave a gate
+clocked one branch ahead of its registers, with the enable setup of an ICG on
+an input path. We chose the RTL change: the pin register samples every cycle
+and only the six window entries keep their gates (README, RTL freeze). The
+enable path is gone, and ``req<p>_valid`` now ends at ``in_valid``, an ordinary
+flop. The bench, coverage and mutants pass on the change (16 of 16 bench items,
+98.2% of lines, 94.3% of branches, 100% and 90% of mutants). The slack of the
+four ``req<p>_valid`` paths is given below for the global route and, when it
+exists, the routed layout.
+
+Clock structure
+---------------
+
+Three causes were read from the routed layout of commit 91bd202 and from a
+trial of the old flow on the new clock layers (placement density 0.70, tile
+views of commit 91bd202):
+
+- The balance chains end in a BUFx2 that drives all the registers of its group.
+  On 16 port registers that gave 76.9 ps of clock slew at SS on placement
+  estimates, and the routed layout's 108.8 ps at TT came from the same leaves.
+- The tree is balanced on placement estimates, which miss the vias down to the
+  register pins. On the global route the top's registers came 47 ps later than
+  at the tree and the port registers spread 63.1 ps against 22.6 ps.
+- A balance chain could be put ahead of a port repair buffer that feeds the
+  tiles as well as the tree. It then delayed the tiles with the registers: on
+  the new tile the tiles ended 84 to 98 ps after the top's mean, and the tile
+  rounds, which can only add delay, could not bring them back.
+
+The fixes, all in ``flow/top/``:
+
+- clock nets on M5 to M7, whose resistance the tree's estimate assumes;
+- a buffer of its own for register clock pins more than 40 um from their leaf
+  driver (as in the tile), and a BUFx4 as the last buffer of every balance
+  chain;
+- no chain ahead of a cell whose output feeds a tile, and the latest tile's
+  arrival in the balance target, so that the top's registers wait for a tile
+  that cannot be made earlier;
+- a second balance of the registers and the tile feeds on global-route
+  parasitics, three rounds, each routing its own buffers;
+- a flow clock slew target of 45 ps at SS on estimated parasitics, reported at
+  the tree and at the global route.
+
+The port registers share the free tree with the rest of the top's registers.
+After the RTL change they are ungated, so no clock gate stands between them
+and the tree, and both balances bring them within the spread below.
+
+Hold in both modes
+------------------
+
+The shift-mode miss from ``core_rst_n`` into the first stage of the reset
+synchronizer was never repaired by the flow. Its shift repair held the scan
+enables and removed the crossings' hold exceptions, but kept the functional
+``set_false_path -hold`` from the reset pins, which have no input delay in that
+mode. The flow now reads the sign-off shift constraints for its shift repair at
+the tree and pads in that mode at the global route (``pad_shift_hold``). The
+shift constraints' port delays are keyed to a reference pin and cannot be
+taken back by ``unset_input_delay``, so the shift work comes last in each
+stage. At the tree the functional reports after the shift repair therefore
+carry a 4 ns input delay on the reset pins; the global route writes its
+functional reports before the shift padding. No chain ends on a
+synchronizer's first stage (the stitcher moves such a flop away from a chain's
+end).
+
+Placement density
+-----------------
+
+The detailed router of run 24 spent about 80 of its 110 minutes, and most of
+its memory growth, in a 40 x 200 um patch at the south end of the spine that
+held 67% of the spine's cell area and 70% of its signal pins, at a placement
+density of 0.70. A placement at 0.55 read worst setup -4.0 ps and total -8.4 ps
+against -4.3 ps and -34.8 ps at 0.70 (both on the tile views of commit 91bd202),
+so the lower density costs no timing at placement and is taken.
+
+Global route of this pass
+-------------------------
+
+``make grt-top THREADS=14`` on commit 9c3477e (run 29) routed without overflow
+and gave, on global-route parasitics:
+
+- port registers (552) spread 33.2 ps at SS and 40.3 ps at FF, mean 932.9 ps;
+- the tiles' registers within -15.2 to +0.8 ps of the top's mean at SS on
+  core_clk, and within 17.7 ps at FF;
+- 68 clock pins over the flow's 45 ps target at SS, the worst 52.0 ps;
+- hold +4.8 ps at FF in the functional mode, and shift hold met after 9
+  pads (``shift_hold_pad``), with 340 functional pads;
+- 26 data pins over the 320 ps slew limit, up to 380.7 ps in the request
+  crossbar (``u_req_xbar`` ``routed[17]``), after the padding and balancing
+  that followed ``repair_design``;
+- setup -173.4 ps at SS, total -27,072 ps, 560 endpoints.
+
+The worst path from each ``req<p>_valid`` now ends at the port's ready
+register, through the window count, since the gate's enable path is gone:
+
+==========  =============================  ==========
+port        endpoint                       slack, SS
+==========  =============================  ==========
+0           a ``req0_valid`` state flop    -14.5 ps
+1           ``req1_ready``                 -98.8 ps
+2           ``req2_ready``                 +18.0 ps
+3           ``req3_ready``                 -122.0 ps
+==========  =============================  ==========
+
+The setup misses are new. The worst three are the reset distribution from the
+top's synchronizer (``core_rst_sync``) to the north tiles' ``core_rst_n``:
+the synchronizer is clocked at 985 ps, 52 ps after the mean, and the path
+crosses the whole spine through nine buffers in 723 ps. The rest are the
+ports' tile selection (``take_tile`` into the next port's window logic,
+-119 ps), launched from registers that the balance delayed by chains of up to
+eight BUFx2 in their own branch. On a tree of about 930 ps of insertion, a
+chain that diverges at a branch takes the 5% derate on its full length at
+both ends, about 50 ps each way, and clock reconvergence takes back only the
+shared part. This is the limit of balancing by adding delay at the branches:
+the raw tree spread from 549 to 813 ps before balancing, so the early branches
+needed up to 350 ps of chain.
+
+A ``repair_timing -setup`` on the global route (first attempt at the setup
+class) made no headway in 25 minutes from -203.0 ps on 441 endpoints and was
+stopped. The detailed route was not started, since global-route timing was
+not within 20 ps.
+
+What should follow:
+
+- a tree whose divergence comes late: the tree builder's raw spread (gated
+  branches about 260 ps after the free ones) must shrink before balancing,
+  for example by building the clock gates' subtrees first and placing the
+  gates at their registers, so that the shared trunk carries the common delay;
+- the reset distribution retimed near the north tiles, or its synchronizer
+  placed at the spine's middle;
+- the port budgets then read again: each counts from the mean arrival, and
+  at 930 ps of insertion the 5% derate alone takes about 46 ps from a 500 ps
+  input budget;
+- ``repair_design`` again after the hold padding, for the crossbar's slews.
+
+Figures
+-------
+
+================================  ==============  ===============  ===============  ================
+figure                            91bd202 routed  run 28, global   run 29, tree     run 29, global
+                                                  route (trial)                     route
+================================  ==============  ===============  ===============  ================
+port registers spread at SS       91.0 ps         63.1 ps          28.0 ps          33.2 ps
+worst clock slew at SS            112.4 ps        83.6 ps          48.3 ps          52.0 ps
+tiles from the top's mean, SS     within 17 ps    -26.5 ps         +28.2 ps         -15.2 to +0.8 ps
+worst setup at SS                 -121.7 ps       not read         not repaired     -173.4 ps
+worst hold at FF                  -19.0 ps        -16.9 ps         +8.3 ps          +4.8 ps
+shift hold                        -121.5 ps       -18.5 ps         +10.0 ps         met
+================================  ==============  ===============  ===============  ================
+
+Run 28 is the trial of the old balancing on the new clock layers, on the tile
+views of commit 91bd202 at a placement density of 0.70; its clock slew and
+spread led to the strong chain ends and the second balance. Run 29 is this
+pass on the signed-off tile.
+Run 28's functional setup was not read, since its reports came after the
+shift-mode repair and carried that mode's 4 ns input delay on the reset pins.
+
+Detailed route time and memory
+------------------------------
+
+The top's detailed route spends almost all of its time and memory in the first
+four passes over the whole die, and within them in one small part of the
+spine. Every figure here is from the make-signoff run of commit 754f614 (run
+24, route on 14 threads), from its route log, its per-pass marker reports, its
+``grt.odb`` and its ``route_violations.odb``, unless another run is named. The
+router took 1 h 50 min (17 h 30 min of CPU) and peaked at 38.4 GB. The column
+headed highest GB gives the largest memory reading within each phase, the
+router's own peak included.
+
+========================  ========  =======  =========  ==========  ===============
+phase                     wall min  CPU min  GB at end  highest GB  violations left
+========================  ========  =======  =========  ==========  ===============
+pin access                     0.5        6        1.1         1.5
+track assignment               0.4        1        3.9         4.4
+pass 0 (initial route)        22.8      229       29.9        33.9           16,501
+pass 1                        31.3      348       33.2        38.4            3,303
+pass 2                        23.7      216       32.1        35.5            2,844
+pass 3                        12.8      130       31.6        32.1              124
+pass 4                         3.9       15       31.6        31.6               22
+passes 5 and 6                 1.0        1       31.6        34.4               10
+passes 7 to 60 (42 ran)       14.3      110       31.5        35.2                5
+all                          110.3    1,050       31.5        38.4                5
+========================  ========  =======  =========  ==========  ===============
+
+Passes 0 to 3 take 90.6 of the 110.3 minutes. Each of them walks the die in
+four checkerboard groups, and the progress lines show where the time goes. The
+10% steps that cross the middle of the spine take 91%, 92%, 97% and 98% of
+passes 0 to 3, while the steps over the tiles and the empty parts of the spine
+take about 35 s each. Pass 0 left 16,501 violations, 58% of them on M2 and 25%
+on M3 (6,699 end-of-line keep-out, 3,461 recheck, 2,580 spacing, 2,155 shorts,
+1,152 end-of-line spacing, 454 cut spacing). The router writes no marker
+report for pass 0, so the locations below start at pass 1. They were binned on
+a 20 x 50 um grid and grouped by region, the ring and the tile edges being
+assigned first.
+
+============================================  ======  ======  ======  ======  ===
+region                                        pass 1  pass 2  pass 3  pass 4  end
+============================================  ======  ======  ======  ======  ===
+spine, x 180 to 220 um, y 50 to 250 um         2,697   2,332      91       4    0
+spine north of the monitor, y 350 to 450 um      346     321      14       0    0
+rest of the spine                                213     148       1       0    0
+south edge pins, y below 5 um                     19      20       0       0    0
+keep-out ring, within 2 um                        19      19      18      18    5
+tile pin edges, within 3 um                        9       4       0       0    0
+over the tiles                                     0       0       0       0    0
+all regions                                    3,303   2,844     124      22    5
+of these, against VDD or VSS                     616     502      26       2    0
+of these, on V7 to M9 (bump straps)                0       0       0       0    0
+============================================  ======  ======  ======  ======  ===
+
+The first row is where the placement packed the request ports' logic and the
+shard map (the nets of its markers are mostly theirs). It is 8,000 um2, 7% of
+the spine, yet it holds 67% of the standard-cell area and 70% of the signal
+pins (up to 69% cell area and 17 signal pins per um2 in a 20 x 50 um bin),
+while the spine as a whole is about 5% full. In pass 1 its markers are mostly
+M2 end-of-line keep-out (1,308) and spacing on M2 and M3. Four in five of the
+markers against the grid are on M3, at the 0.09 x 0.034 um M3 landing pads of
+the M2 to M5 via stacks under the M5 straps (all 486 of them lie on a pad).
+None lie on V7 to M9, where the bump straps and their vias are. The south edge
+markers are V4 cut spacing at the vias below the 766 M5 pins and are gone by
+pass 3. After pass 4 only the ring's markers and four in the column remain,
+and from pass 7 on only the ring's. The five markers that pass 7 left and passes
+8 to 60 kept are M6 wires ending on the ring's east edge at x = 220.5 um, and
+``make route-fix-top`` found none once the ring was out of the database. So
+the 14.3 minutes of passes 7 to 60 were spent on markers that the layout does
+not have.
+
+The tiles do not add work. The abstract's obstruction is one rectangle per
+layer from M1 to M6 over the whole tile, flush with the edge that faces the
+spine, so it already acts as a cover. Each tile has 236 signal pins on that
+edge, 138 on M4 (0.6 x 0.024 um) and 98 on M6 (0.6 x 0.032 um), inside its own
+obstruction. Pin access found 5,076 planar access points on the tile pins, all
+valid, and 1,568 valid via access points, and left no pin without access. The
+tiles cover 216,424 um2, 60.1% of the die. Of the 457,593 global-route guides
+in ``grt.odb`` (M1 109,722, M2 180,059, M3 111,285, M4 39,725, M5 12,093, M6
+3,953, M7 756) none lies inside a tile and 1,815 reach into one at a pin edge.
+No M7 guide crosses a tile, and no net without a tile pin reaches more than 5
+um into one.
+
+Memory does not follow the guides or the GCells. The 457,593 guides and the
+701 x 1,578 GCell grid are read at 1.2 GB, and track assignment ends at 3.9
+GB. The progress lines of pass 0 read 8.9, 23.9, 28.5, 26.7, 28.3, 29.5, 32.9
+and 30.9 GB, so most of the climb (15 GB) comes in its first step across the
+dense column. The process then stays at about 31.5 GB to the end, even in
+passes that run only a few workers. The router builds every worker of a pass
+at once and commits their results batch by batch, and we read the figures as
+memory following the work of the densest batch. Threads are a small term. A
+2-thread trial of the same route on run 24's ``grt.odb``, stopped after
+7.8 minutes, peaked at 1.18 GB in pin access (1.47 GB on 14 threads), ended
+track assignment at 2.50 GB (3.94 GB) and read 6.24 GB at pass 0's 10% (8.91
+GB), then went on climbing to 9.3 GB before 20%. The route of commit 91bd202
+(run 21, 12 threads) peaked at 35.9 GB in 1 h 53 min, against 38.4 GB in 1 h
+50 min here, so two more threads cost about 2.5 GB and saved about 3 minutes on this
+shared machine. The 4 h 49 min route (run 17, 12 threads) differed in its
+input: 42,395 violations after pass 0, and a tail at a ring that only the
+detailed router knew. The wire ECO's 37 to 42 GB are taken from its record,
+since its logs were not part of this study. Its route also starts with a pass
+over the whole die, so the same column is the likely cause there too.
+
+Possible cuts, largest first:
+
+#. Spread the logic of the dense column. It carries 82% of pass 1's markers,
+   the progress steps that contain it take about 85 of the 110 minutes, and
+   the memory climbs in those same steps. A lower ``place_density`` than 0.70,
+   wider cell padding, or a lower density limited to that part of the spine
+   are the options. The risk is the port timing, because the high density is
+   what keeps the port registers by their pins, so this needs one full run
+   from placement to route with its timing compared.
+#. Stop the tail at the ring. Passes 5 to 60 take 15.3 minutes and 111 CPU
+   minutes at 31.5 GB to go from 22 markers to five false ones. A
+   ``route_iterations`` of 10 instead of 64 would have saved 12.5 minutes
+   here, and ``make route-fix-top`` already handles what is left. The same
+   setting also limits the repair's and the wire ECO's routes. A route that
+   still has real markers after pass 10 would then fall to that repair, whose
+   own detailed route walks the whole die. Taking the ring out of the database
+   after global routing and before the detailed route would also end the tail.
+   Run 13, routed with no ring at all, ended on M6 shorts at the keep-out's
+   own edge, so this needs a full route to prove.
+#. Fewer route threads for memory. Going from 14 to 12 threads saves about 2.5
+   GB at the peak and cost about 3 minutes (run 21 against run 24). That is margin
+   for the wire ECO's route, not a cut in time.
+
+These offer nothing. Pin access takes 27 s, so ``-min_access_points`` and
+other pin access settings cannot cut much, and the tile edges hold no marker
+after pass 2. Lighter abstracts would change nothing, since the obstruction is
+already a single rectangle per layer and no guide runs over a tile. M7 over
+the tiles carries no guide at all. A different layer adjustment could move
+markers between M2 and M3 in the dense column, but it leaves the pins and
+their density as they are, and only a full route could show a gain.
+
+We did not run a full detailed route, a placement trial or a global route with
+other adjustments. The 2-thread trial was stopped on purpose and gives no
+times for the later passes. The M1 to M2 rail vias (10.7 million V1 cuts, 99%
+of the router's V1 shapes) are part of the kit's usual grid and were not
+tried.
+
+This pass takes the first cut: the placement density is 0.55 (see Placement
+density above). Its effect on the router has not been measured, since no
+detailed route of this pass ran.

@@ -12,35 +12,31 @@ are written over a 100 MHz control ring. The design is in ASAP7 at 1.0 GHz
 
 <img src="runs/lpm_tile_routed.png" width="210" alt="routed lpm_tile: bucket banks, ten node levels and the next-hop bank, pins on the west edge">
 
-The routed tile (commit 91bd202, `runs/lpm_tile_routed.png`): bucket banks in
+The routed tile (commit d327deb, `runs/lpm_tile_routed.png`): bucket banks in
 the first column, node levels 0 to 3 down, 4 to 7 up, 8 and 9 and the
 next-hop bank down, all pins on the west edge that faces the spine.
 
-**The design is not signed off.** On the tile's flow as committed, its
-`signoff run` (runs/tile-signoff.rst, fourth pass, first run) passes IR
-(0.298% on VSS) and clock slew (43.7 ps at TT) and leaves one miss, four
-data slews up to 333.8 ps at SS, in `signoff/pending`. The figures that
-follow are on the tile of commit 91bd202, which the cluster was built on: its
-`signoff run` (runs/tile-signoff.rst, third pass) ends SIGNOFF OPEN: 25 checks pass,
-slack among them in both modes at every corner, and two stay open in
-`signoff/pending` with their figures (IR on VSS at 0.507% against 0.5%, and
-clock slew at TT of 68.3 ps against 60 ps on 19 pins). The cluster's top has
-a clean detailed route and a GDS (runs/top-backend.rst, third pass), shown
-in `runs/lpm_cluster_routed.png`. Its first complete `signoff run`
-(runs/top-signoff.rst, layout of commit 91bd202) ends SIGNOFF FAIL: 25
-checks pass, DRC, LVS, routing, IR and crossings among them; clocks fail
-(port register skew 57.1 ps against 50 ps, clock slew at TT 108.8 ps against
-60 ps on 62 pins), and slack (setup -121.7 ps at SS, hold -38.3 ps in the
-functional mode and -121.5 ps in shift), electrical (127 pins over the slew
-limit) and levels (the tile's own run is open) stay open. Every miss is a
-row of `signoff/pending` with its figure.
+**The design is not signed off.** The tile is: its `signoff run` on the
+routed tile of commit d327deb ends SIGNOFF PASS with 28 checks passed, setup
++14.2 ps at SS and hold +10.6 ps at FF in both modes (run 27,
+runs/tile-signoff.rst, fifth pass). The cluster is not. Its last complete
+`signoff run` is on the layout of commit 91bd202 (runs/top-signoff.rst), which
+ended SIGNOFF FAIL with misses in slack, clocks, electrical and levels; each
+stands in `signoff/pending` with its figure. The top has since been rebuilt
+to global route on the signed-off tile with a new clock and hold flow
+(runs/top-closure.rst, run 29): the port registers spread 33.2 ps at SS
+(was 91.0 ps routed), the worst clock slew at SS is 52.0 ps on global-route
+parasitics (was 112.4 ps routed), hold is met in both modes (+4.8 ps at FF),
+and the tiles sit within 15.2 ps of the top's mean. Setup misses by 173.4 ps
+at global route, on the reset distribution to the north tiles and in the
+ports' tile selection, where the balanced tree's 930 ps of insertion costs
+about 50 ps of derate at each end of a divergent path. A detailed route of
+this pass was therefore not started, and no routed layout or sign-off run of
+the cluster exists on the new tile.
 
 `make signoff` from a clean checkout of commit 754f614 rebuilt both levels
 from RTL to GDS and ran both `signoff run`s and the project's own checks in
-5 h 28 min (runs/make-signoff.rst). Every figure equals the ones above; the
-cluster's run now ends SIGNOFF OPEN, since the pending rows cover each miss,
-and the target exits with status 1 while sign-off is open and flat timing
-misses.
+5 h 28 min (runs/make-signoff.rst), on the flows of that commit.
 
 ## Outlines
 
@@ -78,8 +74,8 @@ of control mutants.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, tile | 1.0 GHz at SS, hold at FF | setup +21.1 ps at SS, hold +3.9 ps at FF, in both modes | tile sign-off run, commit 91bd202 |
-| core clock, top | 1.0 GHz at SS, hold at FF | setup -121.7 ps at SS, hold -38.3 ps at SS and -19.0 ps at FF in the functional mode, -121.5 ps at SS in shift (layout of commit 91bd202); flat timing -137.2 and -38.3 ps in func at SS | cluster sign-off run, runs/top-signoff.rst |
+| core clock, tile | 1.0 GHz at SS, hold at FF | setup +14.2 ps at SS, hold +10.6 ps at FF, in both modes | tile sign-off run 27, commit d327deb |
+| core clock, top | 1.0 GHz at SS, hold at FF | routed layout of commit 91bd202: setup -121.7 ps at SS, hold -38.3 ps at SS and -19.0 ps at FF in the functional mode, -121.5 ps at SS in shift; flat timing -137.2 and -38.3 ps in func at SS. Global route of commit 9c3477e: setup -173.4 ps at SS, hold +4.8 ps at FF, shift hold met | cluster sign-off run, runs/top-signoff.rst; run 29, runs/top-closure.rst |
 | lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | tile sign-off run, commit d7b5d36 |
 | latency at LEVELS = 10 | at most 47 cycles | 44 | tile sign-off run, commit d7b5d36 |
 | hot tile | one lookup per cycle | 1,000 per 1,000 cycles | tile sign-off run, commit d7b5d36 |
@@ -90,57 +86,98 @@ of control mutants.
 | tile starting utilization | 53% | 52.9%; 55.6% routed | runs/tile-placement.rst, tile sign-off run |
 | SLVT share | at most 32% per level | tile 4.8%, top 9.8% after the swap ECO (commit 91bd202) | finish reports |
 | scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the routed cluster shift clean (commit 91bd202) | `make scan-shift-tile`, `make scan-shift-top` |
-| tile power, sustained workload | | 47.0 mW | tile sign-off run |
-| static IR, tile share | at most 0.5% | VDD passes, VSS 0.507% | tile sign-off run, commit 91bd202 |
-| static IR at 1.25 x peak, cluster | at most 3% per rail | the top's own grid at its measured power: 1.13% on VDD, 1.42% on VSS (sign-off IR check, layout of commit 91bd202); at the eight tile sites, top and tile drops added at 1.25 x peak: at most 1.89% on VDD and 1.99% on VSS, 8 of 8 pass (`make ir-top`, map in `runs/lpm_cluster_ir.png`) | cluster sign-off run, runs/top-signoff.rst |
-| port register spread, top | at most 30 ps | 34.2 ps at SS, 44.0 ps at FF after the tree; 91.0 and 61.5 ps routed (commit 91bd202); sign-off's port skew 57.1 ps from the mean against its 50 ps | runs/top-backend.rst, cluster sign-off run |
+| tile power, sustained workload | | 47.1 mW | tile sign-off run 27 |
+| static IR, tile share | at most 0.5% | passes on both rails | tile sign-off run 27, commit d327deb |
+| static IR at 1.25 x peak, cluster | at most 3% per rail | the top's own grid at its measured power: 1.13% on VDD, 1.42% on VSS (sign-off IR check, layout of commit 91bd202); at the eight tile sites, top and tile drops added at 1.25 x peak: at most 1.89% on VDD and 1.99% on VSS, 8 of 8 pass (`make ir-top`, map in `runs/lpm_cluster_ir.png`, both on the layout of commit 754f614) | cluster sign-off run, runs/top-signoff.rst, make-signoff run 24 |
+| port register spread, top | at most 30 ps | 91.0 and 61.5 ps at SS and FF routed (commit 91bd202), sign-off's port skew 57.1 ps from the mean against its 50 ps; 28.0 ps at SS after the tree and 33.2 ps at global route (run 29, commit 9c3477e) | runs/top-backend.rst, runs/top-closure.rst |
 
 ## Open items
 
 Each miss of a sign-off check is a row of `signoff/pending` with its figure.
-Beyond those:
+The cluster's rows are those of its last sign-off run, on the layout of
+commit 91bd202. Beyond those:
 
-- The top's timing and clocks. Every miss of the cluster's first complete
-  sign-off run comes from clock arrivals that the route moved (setup
-  -121.7 ps, hold -38.3 ps in function and -121.5 ps in shift, port skew
-  57.1 ps, clock slew 108.8 ps at TT; runs/top-signoff.rst). The wire ECO
-  (`make eco-wires-top`, runs/top-backend.rst) mends them on the routed
-  database. Its detailed route needs 37 to 42 GB and stops on pins without
-  access point (DRT-1231) on nets that the edits did not touch, two so far,
-  each stop costing a rerun of the whole route; it has no timing result
-  yet and has not been through sign-off. So it is not in the default chain:
-  `make top` and `make signoff` run it only with `TOP_WIRE_ECO=1`.
-- A trial with the top's clock nets on M5 to M7 kept the tiles within 17 ps
-  of the top's registers where M2 to M7 let them drift by 45 ps
-  (runs/top-backend.rst); that is for the next full pass of the top, with
-  the request and result port registers on a clock branch of their own
-  (design review DR-6).
-- `set_shift_case_analysis` in `flow/common.tcl` now finds the scan flops'
-  SE pins through their cells and stops if it finds fewer than there are
-  scan flops; it used to build the names from the instances' names and
-  missed every flop whose name has escaped brackets, which made the shift
-  hold repair of both levels pessimistic. The new count guard has not been
-  seen to fail on a bad input. Every recorded run of the top, and
-  the tile's up to commit 91bd202, was made the old way; the top has not yet
-  been rebuilt with it.
-- The tile's flow now puts its M5 straps at 4.32 um and gives register clock
-  pins more than 40 um from their leaf driver a buffer of their own
-  (`flow/clock_leaves.tcl`). The top has not yet been rebuilt on the tile
-  that this makes, so every figure of the cluster above is on the earlier
-  tile (runs/tile-signoff.rst).
-- The stages of the top up to the route do not read
-  `constraints/lpm_cluster.func_scan.sdc` yet, which makes the tiles' scan
-  tails false in the functional mode. Sign-off, the ECO, finish and flat
-  timing read it.
+- Top setup at global route (run 29, runs/top-closure.rst): -173.4 ps on the
+  reset distribution from `core_rst_sync` across the spine to the north
+  tiles, about -120 ps in the ports' tile selection and on `req1_ready` and
+  `req3_ready`. One attempt, `repair_timing -setup` on the global route, made
+  no headway in 25 minutes. The cause is the tree: the tree builder's raw
+  spread (549 to 813 ps) is balanced by chains in the early branches, so paths
+  between branches carry up to 350 ps of unshared clock path and its derate.
+  The next pass must shrink the raw spread before balancing and retime the
+  reset distribution.
+- The top's tree stage reports functional timing after its shift-mode repair,
+  and those reports carry the shift mode's 4 ns input delay on the reset pins,
+  since `read_sdc` adds to the constraints and a delay keyed to a reference pin
+  cannot be unset. The global route writes its functional reports first.
+- The tile's setup repair after its shift-mode hold repair runs with the scan
+  flops' SE pins still held (runs/tile-signoff.rst, fifth pass).
+- The wire ECO (`make eco-wires-top`) has not completed a route (DRT-1231 on
+  untouched nets, 37 to 42 GB); `make top` and `make signoff` run it only with
+  `TOP_WIRE_ECO=1`.
+- `set_shift_case_analysis` stops if it finds fewer SE pins than scan flops;
+  that guard has not been seen to fail on a bad input.
+- The top's detailed route spent 80 of its 110 minutes in one dense patch of
+  the spine (runs/top-closure.rst, Detailed route time and memory). This pass
+  places at a density of 0.55 to spread it; no route has measured the effect.
 - Six mutants survive the bench (doc/verification.rst, Surviving mutants):
   they change only an extra SRAM read, the ring input buffer's second entry,
   which the cluster never fills, and one reset term. None is visible at the
   cluster's ports.
-- The bench runs took 41 s in all in the tile's sign-off run, and the probe
-  roots add about 5% of simulated time, over the 40 s that keeps gate
-  simulation and mutants fast.
+- `make ir-top` reads the tile's own drop at the peak workload as 0.84% on
+  VDD and 0.77% on VSS at 1.25 x peak, above the tile's 0.5% share, although
+  every site's sum passes (run 24); the tile's sign-off IR check, at its own
+  power figure, passes.
 - Known weaknesses of the table format (level-0 capacity and the linear VPC
   hash) are listed in the specification and the design review.
+
+## IR at the tile sites
+
+`make ir-top` adds the top's drop at each tile site to the tile's own worst
+drop, scales the sum to 1.25 x peak and writes `build/lpm_cluster/ir/`
+(`ir_sites.rpt`, `ir_sites_table.rst`, `ir_map.png`). The map in
+`runs/lpm_cluster_ir.png` shows both rails on one scale that ends at the 3%
+limit, with the bumps where the bump plan puts them (squares VDD, circles VSS,
+diamonds the monitor's own `VDD_MON`), the tile outlines as placed, the
+monitor keep-out and each rail's worst point. One grid pattern in the tile
+abstract serves all eight sites, the two beside the monitor included; the
+worse of those two is `u_tile5` on VSS at 13.90 mV (1.99%), also the worst of
+all sites. Figures from the make-signoff run of commit 754f614 (run 24):
+
+| site | VDD top | VDD tile | VDD total | VSS top | VSS tile | VSS total |
+|---|---|---|---|---|---|---|
+| u_tile0 | 7.38 mV | 5.85 mV | 13.23 mV (1.89%) | 8.27 mV | 5.41 mV | 13.69 mV (1.96%) |
+| u_tile1 | 7.26 mV | 5.85 mV | 13.11 mV (1.87%) | 8.31 mV | 5.41 mV | 13.73 mV (1.96%) |
+| u_tile2 | 7.34 mV | 5.85 mV | 13.19 mV (1.88%) | 8.33 mV | 5.41 mV | 13.74 mV (1.96%) |
+| u_tile3 | 7.19 mV | 5.85 mV | 13.04 mV (1.86%) | 8.31 mV | 5.41 mV | 13.73 mV (1.96%) |
+| u_tile4 | 6.98 mV | 5.85 mV | 12.83 mV (1.83%) | 8.47 mV | 5.41 mV | 13.89 mV (1.98%) |
+| u_tile5 | 7.00 mV | 5.85 mV | 12.85 mV (1.84%) | 8.49 mV | 5.41 mV | 13.90 mV (1.99%) |
+| u_tile6 | 7.08 mV | 5.85 mV | 12.93 mV (1.85%) | 8.40 mV | 5.41 mV | 13.81 mV (1.97%) |
+| u_tile7 | 6.97 mV | 5.85 mV | 12.82 mV (1.83%) | 8.37 mV | 5.41 mV | 13.78 mV (1.97%) |
+
+The bump plan is `flow/bumps/lpm_cluster.bumps.csv`, written by
+`flow/bumps/bump_plan.py`.
+
+## Hand-off views
+
+`make handoff` builds every view of both levels from the final databases into
+`build/handoff/lpm_tile/` and `build/handoff/lpm_cluster/`, then reads each
+one back and writes `build/handoff/checks.rpt`:
+
+| view | written by | read back by |
+|---|---|---|
+| GDS | the GDS stage, copied (the cluster's with the tiles merged) | the KLayout module: top cell, extent, tile instances and orientations against the DEF |
+| LEF | `write_abstract_lef` (`flow/abstract.tcl`, `flow/top/abstract.tcl`) | a fresh OpenROAD: macro, pins on the west (tile) or south (cluster) edge, obstructions to M6 or M9 |
+| Liberty, slow, typical, fast | `write_timing_model`, one corner a session, from an SDC without `set_driving_cell` (`flow/views.tcl`, `flow/top/views.tcl`) | OpenSTA (pins, voltage, clock-to-output falling from slow to fast) and Yosys |
+| netlist | `write_verilog`, with scan | OpenSTA with the Liberty views, ports against the LEF |
+| SPEF, one per corner | OpenRCX in the view sessions | OpenSTA with the netlist: every driven net annotated |
+| SDC, functional and shift | `constraints/`, copied | OpenSTA, no warnings |
+
+The tile's LEF, GDS and Liberty are also what the cluster's sign-off reads.
+`make handoff` was tested on the build of commit 754f614 (46 checks passed,
+and a truncated Liberty was seen to fail it); it has not run on a closing
+layout, since there is none yet. Integration is described in
+doc/integration.rst.
 
 ## Layout of the repository
 
@@ -174,13 +211,16 @@ The test command that CI runs:
     scripts/ci.sh
 
 It runs the model tests, the four-state reset simulation of the RTL, `signoff
-run signoff/lpm_cluster.toml --only lock,design,bench,mutants`, the tile flow
-through global placement (`make ci-flow`), the tile floorplan and scan check,
-the top's synthesis, and `signoff run --early` on the placed tile and on the
-top's netlist. Coverage, gate simulation and everything after placement are
-left to `make signoff`, which takes hours. From an empty build folder on a
-fresh clone (commit 7be7e2b) it took 13 minutes on this machine, and
-ended with `8 passed, 0 failed`. runs/checks.rst
+run signoff/lpm_cluster.toml --only lock,design,bench,mutants,coverage`, the
+tile flow through global placement (`make ci-flow`), the tile floorplan and
+scan check, the top's synthesis, and `signoff run --early` on the placed tile
+and on the top's netlist. Gate simulation and everything after placement are
+left to `make signoff`, which takes hours. The top's floorplan check
+(`flow/top/check_floorplan.tcl`) is not in CI: it reads the placed top, which
+needs the routed tile's abstract and about 25 minutes of floorplan, grid and
+placement beyond CI's budget. From an empty build folder on a fresh clone
+(commit d327deb) CI took 15 minutes on this machine, beside a place-and-route
+job, and ended with `8 passed, 0 failed`. runs/checks.rst
 shows each of the project's own checks failing on a bad input.
 
 | command | what it does |
@@ -192,7 +232,8 @@ shows each of the project's own checks failing on a bad input.
 | `make route-fix-top` | after a detailed route that ended with violations: takes out the keep-out ring and checks its surroundings, then reroutes the nets of any markers left on `route_violations.odb`, and writes `route.odb` when clean |
 | `make scan-shift-tile`, `make scan-shift-top` | scan shift simulation through every chain of the final netlists |
 | `make reset-x` | four-state reset simulation of the RTL and of the synthesized netlists |
-| `make ir-top`, `make flat-timing-top` | static IR at the eight tile sites, flat timing of both levels in sta |
+| `make ir-top`, `make flat-timing-top` | static IR at the eight tile sites with its map and site table, flat timing of both levels in sta |
+| `make handoff` | every hand-off view of both levels into `build/handoff/`, each read back (see Hand-off views) |
 | `make figures` | utilization, SLVT share, clock insertion and skew by level, and the bench's latency and throughput |
 | `make scan-shift-bad`, `make reset-x-bad` | the simulations on planted faults; they pass only when every fault is caught |
 | `python3 -m unittest tests.test_model` | model tests |
