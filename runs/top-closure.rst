@@ -128,6 +128,30 @@ shared part. This is the limit of balancing by adding delay at the branches:
 the raw tree spread from 549 to 813 ps before balancing, so the early branches
 needed up to 350 ps of chain.
 
+Two of the paths, expanded on global-route parasitics at SS::
+
+  take_tile, port 0 into port 3
+    launch clock at the register      1012.8 ps (late, derated)
+    capture clock at the register      864.3 ps after the edge (early, derated)
+    clock reconvergence pessimism       52.2 ps
+    data path                          979.7 ps
+    slack                             -122.2 ps
+
+  req3_valid into req3_ready
+    input delay from the reference    500.0 ps at 1504.1 ps
+    capture clock at the register      862.9 ps after the edge
+    clock reconvergence pessimism        0.0 ps
+    slack                             -122.0 ps
+
+In both, about 100 to 140 ps of the loss is the derate on the 930 ps
+insertion: the launch or reference clock is read late and the capture clock
+early, and for an input the reference pin shares nothing with the capture
+register. The take_tile path also has a 980 ps data path from port 0 to port 3,
+longer than at placement. The lower placement density is not its cause: the
+trial of run 28 with the second balance, at a density of 0.70, read the same
+``take_tile`` paths at -134 to -138 ps and a result crossbar gate's enable at
+-191 ps.
+
 A ``repair_timing -setup`` on the global route (first attempt at the setup
 class) made no headway in 25 minutes from -203.0 ps on 441 endpoints and was
 stopped. The detailed route was not started, since global-route timing was
@@ -141,9 +165,11 @@ What should follow:
   gates at their registers, so that the shared trunk carries the common delay;
 - the reset distribution retimed near the north tiles, or its synchronizer
   placed at the spine's middle;
-- the port budgets then read again: each counts from the mean arrival, and
-  at 930 ps of insertion the 5% derate alone takes about 46 ps from a 500 ps
-  input budget;
+- a smaller insertion for the top's own registers: they are balanced up to
+  the latest tile (about 930 ps at SS), and every port budget and every path
+  between branches pays the derate on that. Clocking the top's registers
+  earlier than the north tiles moves the cost to the paths between top and
+  tiles, where hold pads and the tiles' own margins can take it;
 - ``repair_design`` again after the hold padding, for the crossbar's slews.
 
 Figures
