@@ -154,8 +154,14 @@ trial of run 28 with the second balance, at a density of 0.70, read the same
 
 A ``repair_timing -setup`` on the global route (first attempt at the setup
 class) made no headway in 25 minutes from -203.0 ps on 441 endpoints and was
-stopped. The detailed route was not started, since global-route timing was
-not within 20 ps.
+stopped. A second attempt went at the raw spread: the tree builder counts the
+313 clock gates as macro sinks and had clustered them in fours over up to
+415 um, so a tree stage with ``-macro_clustering_size 8
+-macro_clustering_max_diameter 50`` was run from the same placement. The
+registers still spread from 548.0 to 820.5 ps before balancing (549 to 813 ps
+before), so the gates' clustering is not what parts the branches, and the
+change was not kept. The detailed route was not started, since global-route
+timing was not within 20 ps.
 
 What should follow:
 
