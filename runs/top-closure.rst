@@ -163,6 +163,23 @@ before), so the gates' clustering is not what parts the branches, and the
 change was not kept. The detailed route was not started, since global-route
 timing was not within 20 ps.
 
+Counting the balance buffers in each register's clock path on the tree of
+run 29 shows which registers were early:
+
+=================================  =========  ============================
+registers                          count      balance buffers, mean (max)
+=================================  =========  ============================
+behind a clock gate                4,819      6.0 (9)
+on the free tree                   1,027      11.3 (16)
+=================================  =========  ============================
+
+The free registers, the ports' pin registers among them since the RTL change,
+are the early ones: the tree builder's gated branches carry the gate and its
+own subtree, and the free registers' leaves get about 250 ps of chain each,
+in many separate chains. A shared delay at the head of a free-register branch,
+built as a branch of its own before the tree, would give them the same
+arrival with a common clock path.
+
 What should follow:
 
 - a tree whose divergence comes late: the tree builder's raw spread (gated
