@@ -105,6 +105,8 @@ commit 91bd202. Beyond those:
   gates within 50 um left the tree's raw spread as it was. The cause is the tree: the tree builder's raw
   spread (549 to 813 ps) is balanced by chains in the early branches, so paths
   between branches carry up to 350 ps of unshared clock path and its derate.
+  The early ones are the 1,027 registers on the free tree (11.3 balance
+  buffers each on average, against 6.0 behind clock gates).
   The next pass must shrink the raw spread before balancing and retime the
   reset distribution.
 - The top's tree stage reports functional timing after its shift-mode repair,
