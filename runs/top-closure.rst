@@ -176,9 +176,16 @@ on the free tree                   1,027      11.3 (16)
 The free registers, the ports' pin registers among them since the RTL change,
 are the early ones: the tree builder's gated branches carry the gate and its
 own subtree, and the free registers' leaves get about 250 ps of chain each,
-in many separate chains. A shared delay at the head of a free-register branch,
-built as a branch of its own before the tree, would give them the same
-arrival with a common clock path.
+in many separate chains. A third attempt tried that: before the tree, the 882 free
+registers of core_clk were moved behind a buffer of their own at their
+centroid, so that the tree builder made them a branch and the balance could
+put their delay at its head. It made things worse at the tree stage: the
+registers spread from 662.8 to 1061.2 ps before balancing and from 1010.5 to
+1086.1 ps after it (859 to 899 ps in run 29), with the tiles 217 to 640 ps
+early, so the change was not kept. The free registers now start a separate
+tree whose root sits one buffer below the port, while the gated branches'
+latency grew with their share of the tree; a shared branch needs its delay
+sized against the gated branches when the tree is built, not after it.
 
 What should follow:
 

@@ -100,9 +100,10 @@ commit 91bd202. Beyond those:
 - Top setup at global route (run 29, runs/top-closure.rst): -173.4 ps on the
   reset distribution from `core_rst_sync` across the spine to the north
   tiles, about -120 ps in the ports' tile selection and on `req1_ready` and
-  `req3_ready`. Two attempts have not closed it: `repair_timing -setup` on
-  the global route made no headway in 25 minutes, and clustering the clock
-  gates within 50 um left the tree's raw spread as it was. The cause is the tree: the tree builder's raw
+  `req3_ready`. Three attempts have not closed it: `repair_timing -setup` on
+  the global route made no headway in 25 minutes, clustering the clock gates
+  within 50 um left the tree's raw spread as it was, and a separate branch for
+  the free registers made the tree later and wider (runs/top-closure.rst). The cause is the tree: the tree builder's raw
   spread (549 to 813 ps) is balanced by chains in the early branches, so paths
   between branches carry up to 350 ps of unshared clock path and its derate.
   The early ones are the 1,027 registers on the free tree (11.3 balance
