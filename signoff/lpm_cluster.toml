@@ -96,15 +96,17 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "each tile's chain 7 ends on a ring_clk flop (the ring output's first-flit flag) and goes straight to a scan_out pin. scan_out is read only by the tester in shift mode, where one clock drives both trees, and nothing samples it in functional mode"
 
-# u_ring_master.gen_word[3].word[16] into scan_out[3], end of the top's chain 3
-# (placement of run 32; the stitcher orders chains by location, so the last
-# flop follows the placement)
+# The end of the top's chain 3 into scan_out[3]. The stitcher puts the core
+# clock's flops first and the ring clock's last, and orders each domain by
+# placement, so chain 3 always ends on a ring_clk flop but which one follows
+# the placement (u_ring_master.gen_word[3].word[16] in run 32). The entry takes
+# any flop into scan_out for that reason.
 [[crossing]]
 scheme = "other"
-from = ["u_ring_master.gen_word[3].word[16]_reg"]
+from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the top's chain 3 ends on a ring_clk flop of the ring master's word register and goes straight to scan_out[3]. scan_out is read only by the tester in shift mode, where one clock drives both trees, and nothing samples it in functional mode"
+reason = "the top's chain 3 ends on a ring_clk flop, chosen by placement, and goes straight to scan_out[3]. scan_out is read only by the tester in shift mode, where one clock drives both trees, and nothing samples it in functional mode"
 
 # u_ring_master.map_we
 [[crossing]]

@@ -5,6 +5,18 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 50
+# A clock gate with more registers than this is cloned, one copy for each group
+# of them by place (flow/top/clock_structure.tcl).
+set clock_gate_group_max 25
+# The core clock's trunk: stops up the spine's centre line in um, a BUFx12f at
+# the port (its input is light for the port's weak drive) and BUFx16f repeaters
+# 100 um apart, and bands of sinks by height, {name low high stop ...}, each
+# behind a tap at its sinks' centre. In a tree-only trial on the placement of
+# run 29 the registers' raw arrival went from 549-813 ps to 321-732 ps.
+set clock_trunk_stops {45 130 230 330 430 530 630}
+set clock_trunk_bands {south 0 260 45 middle 260 480 330 north 480 900 630}
+set clock_trunk_head BUFx12f_ASAP7_75t_L
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 # Register clock pins more than 40 um from their leaf driver get a buffer of their
 # own: routed, such pins read up to 108.8 ps of clock slew at TT on leaves that the
 # placement estimate had well inside the limit.

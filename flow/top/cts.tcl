@@ -5,6 +5,7 @@ source flow/top/settings.tcl
 source flow/top/backend.tcl
 source flow/top/clock_vt.tcl
 source flow/top/clock_balance.tcl
+source flow/top/clock_structure.tcl
 
 load_stage place {slow fast}
 read_tile_timing
@@ -53,18 +54,39 @@ check_result tile_register_clocks \
   [expr {[llength $tile_register_clocks] == [llength [macro_insts]] * [llength $tile_fed_registers] / 2}] \
   "[llength $tile_register_clocks] reset distribution registers on their tiles' feeds"
 
+# wide clock gates split by place, and the core clock's trunk up the spine
+puts "clock gates: [clone_clock_gates $clock_gate_group_max] copies added"
+detailed_placement
+set trunk_feeds [build_clock_trunk core_clk $clock_trunk_stops $clock_trunk_bands \
+  $clock_trunk_head $clock_trunk_buffer $clock_root_buffer]
+set builder_nets [list [[$block findBTerm ring_clk] getNet]]
+foreach {band low high stop} $clock_trunk_bands {
+  set tap [$block findNet clock_tap_core_clk_$band]
+  if {$tap ne "NULL"} {
+    lappend builder_nets $tap
+  }
+}
+
 # trees
+# The names go over as one plain string: a Tcl list would escape the
+# backslashes of the bus names and the builder would not find them.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -balance_levels \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -clk_nets [join [lmap net [clock_builder_nets $builder_nets] {$net getName}] " "]
 set_propagated_clock [all_clocks]
 
-# Each tile pin is fed from the clock port's net, ahead of the tree's root,
-# through a buffer just outside the tile's pin edge.
+# Each tile pin is fed from the clock port's net, ahead of the tree's root, or
+# for the core clock from the trunk's stop nearest to it, through a buffer just
+# outside the tile's pin edge.
 set feed_master [[ord::get_db] findMaster $tile_clock_buffer]
 set offset [ord::microns_to_dbu [expr {$tile_halo + 1.0}]]
 foreach entry $tile_clock_pins {
   lassign $entry clock iterm port_net
   set tile [$iterm getInst]
+  lassign [$iterm getAvgXY] - x y
+  if {$clock eq "core_clk"} {
+    set port_net [nearest_trunk_net $trunk_feeds [ord::dbu_to_microns $y]]
+  }
   set name tile_clock_[$tile getName]_$clock
   set buffer [odb::dbInst_create $block $feed_master $name]
   set net [odb::dbNet_create $block $name]
@@ -72,7 +94,6 @@ foreach entry $tile_clock_pins {
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lassign [$iterm getAvgXY] - x y
   set box [$tile getBBox]
   if {$x - [$box xMin] > [$box xMax] - $x} {
     set x [expr {[$box xMax] + $offset}]
