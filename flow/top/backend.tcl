@@ -189,8 +189,17 @@ proc tile_clock_balance {file} {
 # Scan shift constraints for hold repair: the sign-off shift mode, with
 # scan_enable held at the scan flops' SE pins rather than at its port, since a
 # clock gate whose SE is held high passes no edge in the timer.
+#
+# read_sdc adds to what the functional mode set, and sign-off reads the shift
+# mode alone, so the functional hold exceptions go first: on the reset inputs
+# and between the two clocks, which the shift mode times together. Left in,
+# they hid the reset inputs' shift hold from every repair of the flow, and
+# sign-off read -107.0 ps there on the layout of run 30.
 proc read_shift_constraints {} {
   global shift_sdc
+  unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]
+  unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
   read_sdc $shift_sdc
   read_sdc constraints/lpm_cluster.tile_ties.sdc
   set_max_transition 320 [current_design]
