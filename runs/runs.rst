@@ -40,6 +40,8 @@ run    level        commit     stage reached    WNS      TNS        hold     ove
 30     lpm_cluster  4559afe    sign-off         -107.3   -285       -11.5    0         0         222,654 um2, 64%    top-closure.rst
 31     lpm_cluster  1baf38e    global route     -144.6   -17,344    +7.3     0         not run   222,632 um2, 64%    top-closure.rst
 32     lpm_cluster  899081e    global route     -134.7   -23,774    +10.0    0         not run   222,653 um2, 64%    top-closure.rst
+33     lpm_cluster  899081e    detailed route   n/a      n/a        n/a      0         not run   not recorded        top-closure.rst
+34     lpm_cluster  1be2bde    global route     -132.3   -23,071    +8.5     0         not run   222,617 um2, 64%    top-closure.rst
 =====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
 
 Run 30 is run 29's global route taken through the detailed route, the swap
@@ -49,7 +51,10 @@ mode's at FF, the shift mode's being -107.0 ps at SS. Run 31 is a trial of the
 kept reset distribution registers, RTL register names and the resistance-aware
 global route at six threads, with the distribution registers clocked from the
 tiles' feeds. Run 32 is the same at six threads with only the ring copies on
-the tiles' feeds. Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
+the tiles' feeds. Run 33 is run 32's detailed route at eight threads,
+stopped in its first pass after 40 minutes for run 34. Run 34 is run 32's placement with the
+cloned clock gates and the spine trunk, at six threads; its detailed route was
+stopped in its first pass for run 35, which adds the shift-mode hold fix. Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
 (tile-backend.rst, third pass). Runs 19 and 20 rebuilt the top on run 18's
 tile views; run 20's worst setup paths are four ``scan_out`` pins in the
 functional mode (see top-backend.rst). Run 21 ended with five markers against

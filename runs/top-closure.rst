@@ -432,12 +432,16 @@ crossings              the entries' synthesized names no longer match the
                        netlist (below)
 =====================  ========================================================
 
-The shift-mode hold on the reset inputs had been met at global route by
-``pad_shift_hold``. In sign-off the input delay counts from a reference
-register on the ring clock's tree, read early, and the synchronizer's clock is
-read late. Both run through the 35 BUFx2 of the ring tree's alignment chain,
-and no reconvergence credit is given between a reference pin and a capture
-register, so the derate on about 0.9 ns of clock takes about 90 ps.
+The shift-mode hold on the reset inputs was never repaired by the flow,
+although the global route's shift padding reported nothing to do. The flow
+read the shift constraints on top of the functional ones, and the functional
+mode's ``set_false_path -hold`` on the reset inputs (and between the two
+clocks) stayed, so no stage timed those paths at all (found in run 34, below;
+fixed in commit fa631c1). In sign-off the input delay counts from a reference
+register on the clock's tree, read early, and the synchronizer's clock is
+read late. Both run through about 0.9 ns of clock, the ring tree's 35 BUFx2
+alignment chain among it, and no reconvergence credit is given between a
+reference pin and a capture register, so the derate takes about 90 ps.
 
 The slews are on nets of 120 to 150 um driven by a BUFx3 on M2 and M3 (for
 example ``net18867``, three loads over 122 um), where the wire's resistance
@@ -560,3 +564,85 @@ those gates at their registers and setting the balance target from the top's
 own registers rather than the north tiles should bring the insertion to about
 550 ps at the tree stage, a derate loss of about 60 ps against 93 ps now.
 None of these trials ran the balance, hold repair or a route.
+
+Clock gates by place and a spine trunk (run 34)
+-----------------------------------------------
+
+Two of the study's proposals went into the tree stage (commit 1be2bde,
+``flow/top/clock_structure.tcl``), on run 32's placement (six threads):
+
+- Every clock gate with more than 25 registers is cloned, one copy for each
+  group of its registers by place (cuts across the longer side of the group's
+  box), each copy at its group's centre with the gate's clock, enable and test
+  enable. 56 gates became 184: the request crossbar's mid gates (101
+  registers) into five, the ports' entry gates (99) into four, the result
+  crossbar's gates and the ring master's word gates into two.
+- The core clock runs from its port into a BUFx12f and BUFx16f repeaters up
+  the spine's centre line at y = 45, 130, ... 630 um. Its sinks are cut into
+  three bands by height, each behind a BUFx12 tap at its sinks' centre (south
+  1,239 sinks, middle 81, north 3), and the tree builder gets the taps, the
+  gated nets and the ring clock as its roots. Each tile's core clock feed
+  hangs from the trunk stop nearest its pin.
+
+The balance target stayed the later of the top's latest register and the
+latest tile, as before.
+
+===========================================  ==================  ==================
+figure                                       run 32              run 34
+===========================================  ==================  ==================
+raw core_clk arrival, tree stage             488.5 to 842.0 ps   318.0 to 594.0 ps
+after balancing, tree stage                  820.8 to 857.6 ps   806.8 to 840.2 ps
+balance buffers, tree stage (core_clk)       641                 550
+setup at global route, SS                    -134.7 ps           -132.3 ps
+total negative slack at global route         -23,774 ps          -23,071 ps
+hold at global route                         +10.0 ps            +8.5 ps
+hold pad buffers at global route             490                 278
+port register spread, slow / fast            34.1 / 29.5 ps      30.9 / 18.1 ps
+tile registers from the top's mean, fast     +15.7 ps            +71.4 ps
+worst clock slew at slow (global route)      50.5 ps             45.7 ps
+design area                                  222,653 um2         222,617 um2
+===========================================  ==================  ==================
+
+The raw tree is 250 ps shorter, but the balance target did not move: the
+north tiles' registers, fed from the trunk's top stop, still arrive at about
+810 ps at the slow corner (tile pin plus the tile's 284.4 ps), later than
+every top register, so the top is padded up to them as before. The gain is in
+what the padding costs: fewer buffers, half the hold padding, a port spread
+at the plan's 30 ps and lower clock slew. Setup barely moved, for two reasons
+read from the paths:
+
+- The result crossbar's tail gate, now ``u_res_xbar.gen_port[1].u_tail_gate.u_icg_group1``
+  with 18 registers, is still clocked about 130 ps ahead of them at the tree
+  stage: the builder puts a two-level subtree and a dummy load under each
+  copy, and the balance chains below it make up the registers' spread. Its
+  enable path from ``u_res_xbar.gen_mid[0].port[1]`` is 857 ps of logic and
+  wire, and reads -132.3 ps at global route.
+- The band taps split the tree at the trunk's head, so a path between bands
+  shares only the port buffer and the first repeater. The worst tree-stage
+  path, ``u_req_xbar.credit_ok[5]`` (middle band) into port 2's
+  ``tile_hot[5]`` (south band), takes 950 ps of data path and only 10.9 ps
+  of reconvergence credit.
+
+At the fast corner the north tiles, fed through the trunk's wires, come out
+71 ps after the top's mean, while the south tiles' feeds were delayed with
+BUFx2 chains, which speed up more at the fast corner than wire does. The feed
+balance works at the slow corner only; the hold padding covers both corners.
+
+The shift-mode hold of the reset inputs was read on this global route too.
+``report_checks -path_delay min -from core_rst_n`` in the flow's shift mode
+found no path: the functional mode's hold false paths on the reset inputs and
+between the clocks stayed when the flow read the shift constraints over them,
+so no repair had ever seen the miss that sign-off reports. With those
+exceptions unset first (commit fa631c1, ``read_shift_constraints``), the same
+database reads:
+
+==============  ==========================  ==========  ==========
+start           end                         SS          FF
+==============  ==========================  ==========  ==========
+``core_rst_n``  ``u_core_reset.meta_reg``   -81.0 ps    -50.0 ps
+``ring_rst_n``  ``u_ring_reset.meta_reg``   -122.4 ps   -73.4 ps
+==============  ==========================  ==========  ==========
+
+(placement parasitics on run 34's global-route database), which the tree
+stage's and the global route's shift repairs now take. Run 34 itself was
+routed on the flow before that change.
