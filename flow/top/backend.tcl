@@ -50,7 +50,6 @@ set clock_align_step_ps 18
 set clock_align_rounds 3
 # a chain drives only pins within this distance of the first, in um
 set clock_balance_cluster_um 10
-set register_vt_dont_use {*DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL *DHL*_ASAP7_75t_R *DHL*_ASAP7_75t_SL *DLL*_ASAP7_75t_R *DLL*_ASAP7_75t_SL}
 set port_register_spread_ps 30
 set tile_clock_tolerance_ps 30
 set hold_margin_ps 10

@@ -55,6 +55,9 @@ proc eco_summary {file} {
 }
 eco_summary $reports/eco_before.rpt
 
+# A register or latch that an earlier stage left off LVT goes back to its LVT
+# twin first, as sign-off's netlist and the finish stage's check expect.
+puts "eco: [restore_sequential_lvt] registers and latches back to LVT"
 set slew_swaps [slew_swap $eco_slew_target_ps $eco_hold_margin_ps $eco_slvt_max]
 set setup_swaps [vt_swap max $eco_setup_rounds $eco_paths $eco_hold_margin_ps $eco_slvt_max]
 set hold_swaps [vt_swap min $eco_hold_rounds $eco_paths $eco_setup_margin_ps $eco_slvt_max]

@@ -11,7 +11,7 @@ if {$have_tile_timing} {
 }
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-foreach pattern $dont_use {
+foreach pattern [concat $dont_use $register_vt_dont_use] {
   set_dont_use [get_lib_cells $pattern]
 }
 

@@ -56,6 +56,11 @@ set upper_pitch 5.0
 set first_bump 25.0
 set vdd_shift -1.25
 
+# Registers and latches stay LVT at every stage from placement on: the
+# placement's repair, without this, made the top's chain-3 lockup latch a
+# DLLx2 RVT in run 32, which the ECO's sequential check then failed (run 35).
+set register_vt_dont_use {*DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL *DHL*_ASAP7_75t_R *DHL*_ASAP7_75t_SL *DLL*_ASAP7_75t_R *DLL*_ASAP7_75t_SL}
+
 # placement
 # Below 0.70, so that the request ports' logic at the south edge spreads: at 0.70 it
 # filled 7% of the spine with 67% of its cells, and the detailed router spent 80 of

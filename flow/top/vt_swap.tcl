@@ -38,6 +38,23 @@ proc vt_twin {master tag} {
   return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
+# Registers and latches off LVT, swapped to their LVT twins. Returns how many.
+proc restore_sequential_lvt {} {
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DLL|DHL)} $master] && ![string match *_ASAP7_75t_L $master]} {
+      set twin [vt_twin $master L]
+      if {$twin ne ""} {
+        $inst swapMaster $twin
+        incr restored
+      }
+    }
+  }
+  vt_swap_parasitics
+  return $restored
+}
+
 # Cells on the data part of the failing paths of one kind (max or min),
 # each once, as a dictionary from instance name to instance.
 proc failing_path_cells {kind paths} {
