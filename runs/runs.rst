@@ -42,6 +42,7 @@ run    level        commit     stage reached    WNS      TNS        hold     ove
 32     lpm_cluster  899081e    global route     -134.7   -23,774    +10.0    0         not run   222,653 um2, 64%    top-closure.rst
 33     lpm_cluster  899081e    detailed route   n/a      n/a        n/a      0         not run   not recorded        top-closure.rst
 34     lpm_cluster  1be2bde    global route     -132.3   -23,071    +8.5     0         not run   222,617 um2, 64%    top-closure.rst
+35     lpm_cluster  fa631c1+   finish           -27.9    -27.9      -17.2    0         3 (DRT)   222,617 um2, 64%    top-closure.rst
 =====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
 
 Run 30 is run 29's global route taken through the detailed route, the swap
@@ -54,7 +55,10 @@ tiles' feeds. Run 32 is the same at six threads with only the ring copies on
 the tiles' feeds. Run 33 is run 32's detailed route at eight threads,
 stopped in its first pass after 40 minutes for run 34. Run 34 is run 32's placement with the
 cloned clock gates and the spine trunk, at six threads; its detailed route was
-stopped in its first pass for run 35, which adds the shift-mode hold fix. Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
+stopped in its first pass for run 35, which adds the shift-mode hold fix. Run 35
+is routed at 14 threads on run 32's placement with the ECO's register VT step of
+a6efeec; its three router markers are against the flow's own ring obstruction
+round the keep-out, and its route was taken on by hand (see its record). Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
 (tile-backend.rst, third pass). Runs 19 and 20 rebuilt the top on run 18's
 tile views; run 20's worst setup paths are four ``scan_out`` pins in the
 functional mode (see top-backend.rst). Run 21 ended with five markers against

@@ -646,3 +646,77 @@ start           end                         SS          FF
 (placement parasitics on run 34's global-route database), which the tree
 stage's and the global route's shift repairs now take. Run 34 itself was
 routed on the flow before that change.
+
+Routed pass of the clock structure (run 35)
+-------------------------------------------
+
+Run 35 is run 34 with the shift-mode fix (commit fa631c1), from the tree stage
+on run 32's placement, at 14 threads. The tree stage's balance figures are
+those of run 34 to the picosecond (the stage repeats across thread counts);
+its shift-mode hold repair now starts from -141.6 ps and ends at +10.0 ps.
+
+=============================================  ==========================================
+figure, global route                           run 35
+=============================================  ==========================================
+setup at SS                                    -144.7 ps (the result crossbar's tail gate
+                                               copy ``u_res_xbar.gen_port[1].u_tail_gate.u_icg_group1``)
+total negative slack                           -23,332 ps
+hold, functional                               +7.9 ps
+hold pad buffers, functional / shift           268 / 10
+worst shift-mode hold after padding            +10.1 ps
+port register spread, slow / fast              31.6 / 16.8 ps
+tile registers from the top's mean, fast       +71.1 ps
+worst clock slew at slow                       45.9 ps
+overflow                                       0
+=============================================  ==========================================
+
+The detailed route took 1 h 32 min (17 h 7 min of CPU, peak 41.1 GB) and
+ended with three spacing markers on M6 against the monitor keep-out's ring
+obstruction at x = 220.5 um (y = 283.8, 298.2 and 310.1 um), the ring that
+guides the router round the keep-out. Its passes took 19.8, 33.0, 16.2 and
+10.3 minutes to 15,666, 1,581, 1,129 and 17 markers; passes 4 to 64 took
+about five minutes in all and left three. The flow's repair
+(``flow/top/route_fix.tcl``) then took the ring away, found 46 markers within
+20 um of the keep-out without it, and routed the three markers' nets again.
+
+The repair's detailed route was a second full route: its first pass walked
+the whole die for 25 minutes and ended with 1,948 markers, at 36.8 GB, so it
+was stopped there. The route's own database with its three markers against
+the ring obstruction was taken on to the extraction, the swap ECO and the
+finish by hand (copied to ``route.odb``); ``make`` does not do that, and the
+layout's real geometry is judged by sign-off's DRC and routing checks below.
+The ring is a routing obstruction of the flow's own and no layer of the
+layout. That the repair costs a second full route, and that the 46 markers
+that the router's DRC check finds within 20 um of the keep-out once the ring
+is gone are not understood, are open items.
+
+The swap ECO then stopped on its sequential check: the placement's repair of
+run 32 had made the chain-3 lockup latch ``scan_lockup_3_0`` a DLLx2 RVT, since
+placement had no register dont-use list (the stages from the tree on had one). Commit
+a6efeec gives placement the list and makes the ECO swap any register or latch
+off LVT back to its twin first; run 35's ECO ran with that step (one latch),
+on run 32's placement.
+
+==============================================  ==================  ==================
+routed figure                                   run 30              run 35
+==============================================  ==================  ==================
+setup at SS before the swap ECO                 -148.1 ps           -165.4 ps
+total before the swap ECO                       -23,040 ps          -38,212 ps
+setup at SS after the swap ECO                  -107.3 ps           -38.3 ps
+total after the swap ECO                        -284 ps             -38.3 ps
+swaps to SLVT / to RVT                          2,551 / 15          2,072 / 8
+setup at SS, finish                             -107.3 ps           -27.9 ps (one
+                                                                    endpoint, ``scan_out[29]``)
+functional hold at FF, finish                   -11.5 ps            -17.2 ps (5 endpoints)
+functional hold at SS, finish                   -12.7 ps            met
+data pins over 320 ps, finish                   22 (sign-off)       0
+port register spread at SS / FF                 51.6 ps / n/a       33.0 / 22.0 ps
+SLVT share                                      8.6%                7.4%
+design area                                     222,654 um2         222,617 um2
+==============================================  ==================  ==================
+
+The one setup miss left after the finish is ``scan_out[29]`` in the
+functional mode, from ``u_tile3``'s chain out of the north-west tile down the
+spine to the south edge. The five hold misses are at FF, four of them scan
+inputs of the result crossbar's mid registers and the ring master's word
+register, and one data input (``u_res_xbar.gen_mid[0].result[21]``, -4.1 ps).
