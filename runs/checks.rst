@@ -35,6 +35,9 @@ route stage                     the routed tile's global route, detailed-routed 
 global-route stage              the tile's clock tree database, global-routed with 97% of  ``global_route_overflow`` failed with a total
 (``global_route_overflow``)     the tracks held back on every layer and                    overflow of 267,078 (GRT-0116), exit 1
                                 ``congestion_iterations`` = 2
+top route stage, ring markers   marker reports with a marker inside the keep-out, one 5    each counted as a marker not against the
+(``route_markers.tcl``)         um from the ring, one between two nets, one without an     ring, so ``router_violations`` would fail;
+                                obstruction, one unparsed block                            ``tests/test_route_markers.tcl``, in CI
 ==============================  =========================================================  ==============================================
 
 The bad-input runs of the two simulations can be repeated with ``make

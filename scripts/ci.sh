@@ -33,6 +33,9 @@ signoff_step() {
 # reference model
 step model python3 -m unittest tests.test_model
 
+# the route stage's reading of router markers against the keep-out's guide ring
+step route-markers tclsh tests/test_route_markers.tcl
+
 # four-state reset run of the RTL
 step reset-x make reset-x-rtl
 

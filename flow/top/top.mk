@@ -62,7 +62,7 @@ $(TOP)/reports/place_monitor.png: $(TOP)/place_report.hash | $(LIB_DIR)/.done
 # clock trees, routing and fill, timed with both corners' tile views
 $(eval $(call stage_hash,lpm_cluster,cts,$(TOP_BACKEND) flow/top/cts.tcl flow/top/clock_structure.tcl flow/top/clock_vt.tcl flow/top/clock_balance.tcl flow/clock_leaves.tcl $(SDC_lpm_cluster) $(TOP_MODE_SDC) $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/place.odb))
 $(eval $(call stage_hash,lpm_cluster,grt,$(TOP_BACKEND) flow/top/grt.tcl flow/top/hold_pad.tcl flow/top/clock_balance.tcl flow/clock_leaves.tcl $(SDC_lpm_cluster) $(TOP_MODE_SDC) $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/cts.odb))
-$(eval $(call stage_hash,lpm_cluster,route,$(TOP_BACKEND) flow/top/route.tcl $(TOP)/grt.odb))
+$(eval $(call stage_hash,lpm_cluster,route,$(TOP_BACKEND) flow/top/route.tcl flow/top/route_markers.tcl $(TOP)/grt.odb))
 $(eval $(call stage_hash,lpm_cluster,extract,$(TOP_BACKEND) flow/extract.tcl flow/final_checks.tcl $(TOP)/route.odb))
 $(eval $(call stage_hash,lpm_cluster,eco_wires,$(TOP_BACKEND) flow/top/eco_wires.tcl flow/top/clock_balance.tcl flow/clock_leaves.tcl flow/top/hold_pad.tcl flow/final_checks.tcl $(SDC_lpm_cluster) constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/route.odb $(TOP)/route.spef))
 # The swap ECO starts from the route unless TOP_WIRE_ECO=1 puts the wire ECO

@@ -235,7 +235,9 @@ The test command that CI runs:
 
     scripts/ci.sh
 
-It runs the model tests, the four-state reset simulation of the RTL, `signoff
+It runs the model tests, the test of the route stage's reading of router
+markers against the keep-out's guide ring (`tests/test_route_markers.tcl`),
+the four-state reset simulation of the RTL, `signoff
 run signoff/lpm_cluster.toml --only lock,design,bench,mutants,coverage`, the
 tile flow through global placement (`make ci-flow`), the tile floorplan and
 scan check, the top's synthesis, and `signoff run --early` on the placed tile
