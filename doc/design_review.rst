@@ -86,8 +86,10 @@ tests/, and sign-off checks are named as the signoff command reports them.
        with at most 30 ps of spread on routed parasitics. The cluster's routed
        layout of commit 91bd202 spread them 91.0 ps at SS (runs/top-signoff.rst)
        and that of run 30 51.6 ps (within 28 ps of their mean, so sign-off's
-       port skew passes), so the row stays open until a routed layout meets the
-       30 ps.
+       port skew passes). Run 35's, with the core clock's trunk and the cloned
+       clock gates, spreads its 552 port registers 33.0 ps at SS and 22.0 ps
+       at FF (finish stage), so the row stays open until a routed layout meets
+       the 30 ps.
      - open
      - sign-off ``clocks`` and ``sdc``, flat timing script
    * - SR-1

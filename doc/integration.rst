@@ -185,11 +185,13 @@ qualified by one, and is bounded to one core period.
 Each level builds one tree per clock. The tile's ``ring_clk`` tree is delayed
 at its root until its registers' mean arrival meets ``core_clk``'s, and the
 top does the same with its own ring tree before it balances each tile's feed
-against the top's registers. On the layout of commit 91bd202 the tile views
-give an insertion at SS of 266.1 ps for ``core_clk`` and 343.3 ps for
-``ring_clk``. The top's ``core_clk`` registers were clocked from 778.1 to
-881.9 ps at SS, mean 835.2 ps (cluster sign-off run, run 23), and the tiles'
-registers lay within -23.6 and +37.8 ps of that mean (top finish, run 22).
+against the top's registers. The tile views give an insertion at SS of
+284.4 ps for ``core_clk`` and 352.3 ps for ``ring_clk`` (tile of run 27). On
+the routed layout of run 35 the top's ``core_clk`` registers are clocked at a
+mean of 821.0 ps at SS and 473.9 ps at FF, and the tiles' registers lie within
+-6.9 and +34.0 ps of that mean at SS and -4.3 and +74.9 ps at FF, the north
+tiles latest (finish stage). The core clock runs from its pin up a trunk of
+repeaters along the spine, which also feeds the tiles.
 The chip balances the block's insertion against the packet engines, so it is
 this mean, not the pin edge, that the chip's tree aligns. It moves with every
 rebuild of the top and is read from the hand-off netlist and SPEF of the
@@ -413,28 +415,32 @@ make-signoff run of commit 754f614, run 24          tile SIGNOFF OPEN (open: ir,
                                                     levels. The target exits with status 1.
 cluster sign-off run, routed layout of commit       SIGNOFF FAIL: 25 passed, clocks and levels among them;
 4559afe on the tile of run 27, run 30               failed: crossings; open: slack, electrical
+cluster sign-off run, routed layout of run 35       no verdict line yet when this was written. Function,
+(flow of commit fa631c1, ECO step of a6efeec)       DRC, LVS, grid, placement, macros, parasitics, corners
+                                                    and power passed; slack, electrical and crossings
+                                                    failed, the last two only on pending rows of run 30
+                                                    with nothing under them
 ==================================================  ===========================================================
 
-Each miss is a row of ``signoff/pending`` with its figure (run 30):
+Each miss is a row of ``signoff/pending`` with its figure (run 35):
 
 =================================  =====================================================================
 check                              miss
 =================================  =====================================================================
-cluster setup, func                -107.3 ps at SS, 4 endpoints: the reset distribution from one merged
-                                   flop into the north tiles' reset pins, and ``req3_valid`` into
-                                   ``req3_ready`` (-25.5 ps)
-cluster hold, func                 -12.7 ps at SS, -11.5 ps at FF, port pin registers and scan inputs
-cluster hold, shift                -107.0 ps at SS, -69.6 ps at FF, ``ring_rst_n`` and ``core_rst_n``
-                                   into the first stages of the top's reset synchronizers
-cluster slew                       402.1 ps at SS against 320 ps on 22 pins in the request crossbar
-cluster crossings                  entries named flops by synthesized strings that no longer matched
+cluster output setup, func         -26.3 ps at SS, one endpoint: ``u_tile3``'s chain tail into the port
+                                   ``scan_out[29]`` against its 100 ps output budget
+cluster hold, func and shift       -17.2 ps at FF, 5 endpoints: scan inputs fed straight from their
+                                   chain neighbours in the result crossbar and the ring master, and one
+                                   data input (-4.1 ps)
 =================================  =====================================================================
 
-Port skew and clock slew pass on run 30 (port registers within 28 ps of their
-mean at SS). The project's flat timing of both levels on run 30 reads
--141.3 ps of setup and -40.5 ps of hold at SS in the functional mode (the hold
-at ``scan_in`` ports into the tiles' first scan flops), -11.9 ps of hold at
-FF, and -115.1 ps (SS) and -78.0 ps (FF) of hold in shift.
+On run 35 every other setup endpoint passes, no data pin is over the slew
+limit and the reset inputs' shift hold is met. The routed port registers
+spread 33.0 ps at SS (plan: 30 ps). Flat timing and the scan-shift and reset
+simulations were not run on run 35; on run 30 flat timing read -141.3 ps of
+setup and -40.5 ps of hold at SS in the functional mode (the hold at
+``scan_in`` ports into the tiles' first scan flops), and all 68 chains shifted
+clean.
 
 Beyond the pending rows these items are open:
 
@@ -443,13 +449,10 @@ Beyond the pending rows these items are open:
   pads. Its detailed route needs 37 to 42 GB and has stopped twice on pins
   without access point (DRT-1231), so it has no timing result yet and runs
   only with ``TOP_WIRE_ECO=1``.
-* The flow has changed at the causes of run 30's misses and has been judged
-  at global route only (run 32): the per-tile reset registers are kept apart
-  and placed beside their tiles, every flop is named after its RTL register,
-  and the global route weighs net resistance. The reset paths then pass and
-  no data pin is over the slew limit, while setup reads -134.7 ps before the
-  swap ECO. The views in this document will come from the first routed run of
-  that flow.
+* Run 35 reused run 32's placement and its route was taken on by hand past
+  three markers against the flow's own guide ring; the flow of commit 08edb50
+  has not yet run from an empty build folder. The views in this document will
+  come from that run.
 * The tile itself is signed off (run 27, SIGNOFF PASS).
 * The limits of the table format (level-0 capacity and the linear VPC hash)
   are listed in *nimba-lpm specification*, section Known weaknesses. They

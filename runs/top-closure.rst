@@ -686,9 +686,13 @@ the ring obstruction was taken on to the extraction, the swap ECO and the
 finish by hand (copied to ``route.odb``); ``make`` does not do that, and the
 layout's real geometry is judged by sign-off's DRC and routing checks below.
 The ring is a routing obstruction of the flow's own and no layer of the
-layout. That the repair costs a second full route, and that the 46 markers
-that the router's DRC check finds within 20 um of the keep-out once the ring
-is gone are not understood, are open items.
+layout, and sign-off's DRC and LVS passed on this layout. The route stage now
+takes markers against the ring, and only those, as met (commit 08edb50,
+``flow/top/route_markers.tcl``, tested in CI on this run's report and five bad
+ones), so the repair runs only for other markers. The 46 markers that the
+router's own DRC check reported within 20 um of the keep-out once the ring was
+gone, where the route itself had reported none, are not understood; sign-off's
+DRC found nothing there.
 
 The swap ECO then stopped on its sequential check: the placement's repair of
 run 32 had made the chain-3 lockup latch ``scan_lockup_3_0`` a DLLx2 RVT, since
@@ -720,3 +724,36 @@ functional mode, from ``u_tile3``'s chain out of the north-west tile down the
 spine to the south edge. The five hold misses are at FF, four of them scan
 inputs of the result crossbar's mid registers and the ring master's word
 register, and one data input (``u_res_xbar.gen_mid[0].result[21]``, -4.1 ps).
+
+``signoff run signoff/lpm_cluster.toml -j 14 --record`` on run 35's layout
+(started 05:57 UTC, from a checkout whose ``signoff/pending`` still held run
+30's rows):
+
+=====================  ========================================================
+check                  result
+=====================  ========================================================
+function               design, bench (16 of 16), gate simulation, coverage,
+                       mutants, size, equivalence, RTL and structure pass
+drc, lvs               pass
+grid, placement,       pass
+macros, parasitics,
+corners, power
+crossings              every crossing listed and matched; failed only on run
+                       30's pending row, which has nothing under it
+electrical             no pin over a limit; failed only on run 30's slew row
+slack                  output setup -26.3 ps at SS (``u_tile3/scan_out[1]`` to
+                       ``scan_out[29]``, one of 247 endpoints); hold -17.2 ps
+                       at FF in both modes (5 endpoints, 44.7 ps in all); every
+                       register setup endpoint passes, so run 30's setup row
+                       has nothing under it; the reset inputs' shift hold is met
+routing, ir, clocks    not finished when this was written
+=====================  ========================================================
+
+The hold misses are the scan inputs of ``u_res_xbar.gen_mid[2].result[17]``
+(-17.2 ps, from ``gen_mid[0].result[1]``), ``gen_mid[5].result[0]`` (-7.5 ps),
+``mid_valid[0]`` (-5.3 ps) and ``u_ring_master.gen_word[0].word[31]``
+(-10.7 ps), and the data input of ``gen_mid[0].result[21]`` (-4.1 ps). The scan
+steps join registers under different copies of the cloned crossbar gates, the
+global route had them at +7.9 ps or better, and the swap ECO has no cell to
+swap on a wire from an output to a scan input. ``signoff/pending`` now holds
+the two misses of this run in place of run 30's five rows.

@@ -16,7 +16,7 @@ are written over a 100 MHz control ring. The design is in ASAP7 at 1.0 GHz
 The routed tile (commit d327deb, `runs/lpm_tile_routed.png`): bucket banks in
 the first column, node levels 0 to 3 down, 4 to 7 up, 8 and 9 and the
 next-hop bank down, all pins on the west edge that faces the spine. The routed
-cluster (run 30, `runs/lpm_cluster_routed.png`): the tiles on both sides of
+cluster (run 35, `runs/lpm_cluster_routed.png`): the tiles on both sides of
 the spine, the ports' logic at its south end and the monitor's keep-out a
 third of the way up.
 
@@ -24,26 +24,32 @@ third of the way up.
 routed tile of commit d327deb ends SIGNOFF PASS with 28 checks passed, setup
 +14.2 ps at SS and hold +10.6 ps at FF in both modes (run 27,
 runs/tile-signoff.rst, fifth pass). The cluster is not. Its last `signoff run`
-is on the routed layout of commit 4559afe on that tile (run 30,
-runs/top-closure.rst), which ended SIGNOFF FAIL with 25 checks passed, clocks,
-levels, DRC, LVS, routing and IR among them. Its misses, each a row of
-`signoff/pending` with its figure:
+is on the routed layout of run 35 (the flow of commit fa631c1 with the ECO
+step of commit a6efeec, on run 32's placement; runs/top-closure.rst). Its
+timing, DRC, LVS, crossings and the function checks are in; its verdict
+line is not (below). Its misses, each a row of `signoff/pending` with its
+figure:
 
-| check | run 30 | cause |
+| check | run 35 | cause |
 |---|---|---|
-| setup | -107.3 ps at SS, 4 endpoints | one merged reset distribution flop at the spine's south end driving the north tiles' reset pins; `req3_valid` into `req3_ready` -25.5 ps |
-| hold, functional | -12.7 ps at SS, -11.5 ps at FF | port pin and scan input paths that the route moved past the global route's margin |
-| hold, shift | -107.0 ps at SS | reset inputs into their synchronizers, read through about 0.9 ns of clock with no reconvergence credit |
-| data slew | 402.1 ps at SS on 22 pins | 120 to 150 um crossbar nets on M2 and M3 |
-| crossings | failed | entries named flops by synthesized strings that no longer match |
+| output setup, functional | -26.3 ps at SS, 1 endpoint | `u_tile3`'s chain tail `scan_out[1]` down the whole spine to the port `scan_out[29]`, against the 100 ps output budget |
+| hold, functional and shift | -17.2 ps at FF, 5 endpoints | scan inputs fed straight from their chain neighbours in the result crossbar and the ring master, and one data input (-4.1 ps); +7.9 ps at global route, and the swap ECO has no cell to swap on those wires |
 
-The flow has since changed at those causes (runs 31 and 32, judged at global
-route only): synthesis keeps the per-tile reset registers apart and names
-every flop after its RTL register, the registers sit beside their tiles, and
-the global route weighs net resistance. At global route the reset paths pass,
-no data pin is over the slew limit and hold is met. Setup reads -134.7 ps in
-the port and result-crossbar paths of the kind that run 30's swap ECO closed.
-No route of that flow has been made yet.
+Every other setup endpoint passes in both modes (-107.3 ps in run 30), no
+data pin is over the slew limit (22 in run 30), the reset inputs' shift hold
+is met (-107.0 ps in run 30), and the crossing entries match the netlist.
+Sign-off's DRC, LVS, grid, placement, macros, parasitics, corners and power
+pass. The run itself ended with crossings, electrical and slack failed: the
+rows of `signoff/pending` that it read still described run 30's misses, and
+sign-off fails a row with nothing under it; the rows above replace them.
+
+Run 35 is the first route of the flow's clock structure: clock gates with
+more than 25 registers cloned by place, a core-clock trunk up the spine, the
+per-tile reset registers beside their tiles, flops named after their RTL
+registers and a resistance-aware global route. Its route ended with three
+router markers against the flow's own guide ring round the monitor keep-out,
+which is no layer of the layout, and was taken on to the ECO by hand; the
+route stage now takes such markers, and only those, as met (commit 08edb50).
 
 `make signoff` from a clean checkout of commit 754f614 rebuilt both levels
 from RTL to GDS and ran both `signoff run`s and the project's own checks in
@@ -86,7 +92,7 @@ of control mutants.
 | target | specification | measured | where |
 |---|---|---|---|
 | core clock, tile | 1.0 GHz at SS, hold at FF | setup +14.2 ps at SS, hold +10.6 ps at FF, in both modes | tile sign-off run 27, commit d327deb |
-| core clock, top | 1.0 GHz at SS, hold at FF | routed layout of run 30 (commit 4559afe): setup -107.3 ps at SS, hold -12.7 ps at SS and -11.5 ps at FF in the functional mode, -107.0 ps at SS in shift; flat timing -141.3 ps setup and -40.5 ps hold in func at SS. Global route of run 32 (commit 899081e): setup -134.7 ps at SS, hold +10.0 ps at FF, shift hold met | cluster sign-off run 30, runs/top-closure.rst |
+| core clock, top | 1.0 GHz at SS, hold at FF | routed layout of run 35 (flow of commit fa631c1 and a6efeec's ECO step): setup met at SS on every register endpoint, output setup -26.3 ps at `scan_out[29]` in the functional mode, hold -17.2 ps at FF in both modes (5 endpoints), hold met at SS. Run 30: setup -107.3 ps, shift hold -107.0 ps. Flat timing was not run on run 35 (run 30: -141.3 ps setup, -40.5 ps hold in func at SS) | cluster sign-off run of run 35, runs/top-closure.rst |
 | lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | tile sign-off run, commit d7b5d36 |
 | latency at LEVELS = 10 | at most 47 cycles | 44 | tile sign-off run, commit d7b5d36 |
 | hot tile | one lookup per cycle | 1,000 per 1,000 cycles | tile sign-off run, commit d7b5d36 |
@@ -95,45 +101,44 @@ of control mutants.
 | cells, tile | at most 56,000 | 19,084 logic cells, 24,011 placed | tile sign-off run |
 | cells, top | at most 30,000 | 25,235 at synthesis, 37,694 at global route with buffers (commit 91bd202) | runs/levels.rst, runs/top-backend.rst |
 | tile starting utilization | 53% | 52.9%; 55.6% routed | runs/tile-placement.rst, tile sign-off run |
-| SLVT share | at most 32% per level | tile 4.8%, top 8.6% after the swap ECO (run 30) | finish reports |
+| SLVT share | at most 32% per level | tile 4.8%, top 7.4% after the swap ECO (run 35) | finish reports |
 | scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the routed cluster shift clean (run 30) | `make scan-shift-tile`, `make scan-shift-top` |
 | tile power, sustained workload | | 47.1 mW | tile sign-off run 27 |
 | static IR, tile share | at most 0.5% | passes on both rails | tile sign-off run 27, commit d327deb |
 | static IR at 1.25 x peak, cluster | at most 3% per rail | the top's own grid at its measured power: 1.13% on VDD, 1.42% on VSS (sign-off IR check, layout of commit 91bd202); at the eight tile sites, top and tile drops added at 1.25 x peak: at most 1.46% on VDD and 1.60% on VSS, 8 of 8 pass (`make ir-top`, map in `runs/lpm_cluster_ir.png`, run 30) | cluster sign-off run, runs/top-signoff.rst; `make ir-top`, run 30 |
-| port register spread, top | at most 30 ps | 51.6 ps at SS routed (run 30), within 28 ps of the mean, so sign-off's port skew (50 ps from the mean) passes; 34.1 ps at global route (run 32) | runs/top-closure.rst |
+| port register spread, top | at most 30 ps | 33.0 ps at SS and 22.0 ps at FF routed (run 35, 552 registers, finish stage's report; 51.6 ps in run 30), so the plan's 30 ps is missed by 3 ps | runs/top-closure.rst |
 
 ## Open items
 
-Each miss of a sign-off check is a row of `signoff/pending` with its figure.
-The cluster's rows are those of run 30. Beyond those:
+Each miss of a sign-off check is a row of `signoff/pending` with its figure
+(run 35). Beyond those:
 
-- The flow of runs 31 and 32 (kept reset registers, RTL register names,
-  resistance-aware global route) has not been routed or signed off. Its
-  crossing entries name flops by their RTL registers; the entry for the top's
-  chain 3 follows the last flop of that chain in run 32's placement, which ran
-  at six threads, and must be checked against the placement of the next full
-  run.
-- The top's tree is slow: the tree builder's own tree puts the core clock's
-  registers at 549 to 813 ps before balancing, and balancing brings them to
-  about 860 ps (runs/top-closure.rst, Where the top's insertion goes). The 5%
-  derates on that insertion cost about 90 ps on every port budget and every
-  path between branches, and the shift-mode hold on the reset inputs. A trunk
-  up the spine brought the raw range to 321 to 732 ps in a trial of the tree
-  stage alone; it is not in the flow yet.
-- Top setup before the swap ECO: -134.7 ps at global route (run 32) in the
-  ports' tile selection and the result crossbar's tail gate enable. Three
-  attempts at global route or the tree stage did not close the ports' paths
-  (setup repair at global route, clock gate clustering, a separate
-  free-register branch); a fourth, `repair_timing -setup` at the tree stage,
-  moved the total from -21,034 to -18,970 ps in ten minutes without moving
-  the worst path. The swap ECO closed them on the route of run 30.
+- The cluster's sign-off run on run 35 had not finished its routing, IR and
+  clocks checks, nor written its verdict, when this was written; the layout
+  it judges is the one above.
+- Run 35 is not a clean `make` run: it reused run 32's placement (six
+  threads) and its route was taken on to the ECO by hand, before the route
+  stage learnt to take markers against the guide ring. The flow of commit
+  08edb50 has not yet run from an empty build folder, and release 1.0 waits
+  for that run.
+- The top's insertion is still set by the north tiles: the trunk and the
+  cloned gates bring the raw core-clock tree from 488-842 ps to 318-594 ps,
+  but the tiles' registers, fed from the trunk's top stop, sit at about
+  810 ps, and the top is padded up to them (runs/top-closure.rst, Clock gates
+  by place and a spine trunk). At the fast corner the north tiles' registers
+  come 71 ps after the top's mean, since their feeds are wire and the south
+  tiles' delays are cells; the hold padding covers it.
+- The result crossbar's tail gate copy is still clocked about 130 ps ahead of
+  its registers at the tree stage (the builder's subtree under each copy);
+  the swap ECO closed its enable path on run 35.
+- Setup attempts before run 35, recorded in runs/top-closure.rst: setup
+  repair at global route, clock gate clustering, a separate free-register
+  branch, `repair_timing -setup` at the tree stage (stopped after ten
+  minutes), the RTL change of the pin register, and the clock structure of
+  run 35, which with the swap ECO leaves one output path.
 - Flat timing on run 30 reads functional hold -40.5 ps at SS from `scan_in`
   ports into the tiles' first scan flops, a path that the top's own run stops
   at the tile pin.
-- The top's tree stage reports functional timing after its shift-mode repair,
-  and those reports carry the shift mode's 4 ns input delay on the reset pins,
-  since `read_sdc` adds to the constraints and a delay keyed to a reference pin
-  cannot be unset. The global route writes its functional reports first.
 - The tile's setup repair after its shift-mode hold repair runs with the scan
   flops' SE pins still held (runs/tile-signoff.rst, fifth pass).
 - The wire ECO (`make eco-wires-top`) has not completed a route (DRT-1231 on
@@ -145,7 +150,11 @@ The cluster's rows are those of run 30. Beyond those:
   the spine (runs/top-closure.rst, Detailed route time and memory). At a
   placement density of 0.55 (run 30) the first passes left 17 to 31% fewer
   markers but took as long; the route took 1 h 27 min, mostly because it ended
-  clean after pass 6 without the ring tail.
+  clean after pass 6 without the ring tail. Run 35's took 1 h 32 min at 14
+  threads (peak 41.1 GB of 47) and ended on three ring markers.
+- The router's own DRC check found 46 markers within 20 um of the keep-out
+  once the guide ring was removed from run 35's route, where the route had
+  reported none and sign-off's DRC found none; not understood.
 - Six mutants survive the bench (doc/verification.rst, Surviving mutants):
   they change only an extra SRAM read, the ring input buffer's second entry,
   which the cluster never fills, and one reset term. None is visible at the
