@@ -416,8 +416,9 @@ make-signoff run of commit 754f614, run 24          tile SIGNOFF OPEN (open: ir,
 cluster sign-off run, routed layout of commit       SIGNOFF FAIL: 25 passed, clocks and levels among them;
 4559afe on the tile of run 27, run 30               failed: crossings; open: slack, electrical
 cluster sign-off run, routed layout of run 35       no verdict line yet when this was written. Function,
-(flow of commit fa631c1, ECO step of a6efeec)       DRC, LVS, grid, placement, macros, parasitics, corners
-                                                    and power passed; slack, electrical and crossings
+(flow of commit fa631c1, ECO step of a6efeec)       DRC, LVS, clocks, SDC, grid, placement, macros,
+                                                    parasitics, corners and power passed; slack,
+                                                    electrical and crossings
                                                     failed, the last two only on pending rows of run 30
                                                     with nothing under them
 ==================================================  ===========================================================
@@ -436,11 +437,11 @@ cluster hold, func and shift       -17.2 ps at FF, 5 endpoints: scan inputs fed 
 
 On run 35 every other setup endpoint passes, no data pin is over the slew
 limit and the reset inputs' shift hold is met. The routed port registers
-spread 33.0 ps at SS (plan: 30 ps). Flat timing and the scan-shift and reset
-simulations were not run on run 35; on run 30 flat timing read -141.3 ps of
-setup and -40.5 ps of hold at SS in the functional mode (the hold at
-``scan_in`` ports into the tiles' first scan flops), and all 68 chains shifted
-clean.
+spread 33.0 ps at SS (plan: 30 ps). All 68 chains shift clean on run 35.
+Flat timing of both levels on run 35 reads -7.3 ps of setup at SS and
+-17.2 ps of hold at FF in the functional mode, and -60.0 ps of hold at SS in
+shift, into each tile's queue hold-load register, which neither level's own
+run sees.
 
 Beyond the pending rows these items are open:
 

@@ -746,7 +746,10 @@ slack                  output setup -26.3 ps at SS (``u_tile3/scan_out[1]`` to
                        at FF in both modes (5 endpoints, 44.7 ps in all); every
                        register setup endpoint passes, so run 30's setup row
                        has nothing under it; the reset inputs' shift hold is met
-routing, ir, clocks    not finished when this was written
+clocks, sdc,           pass (port skew and clock slew among clocks' items)
+constrained,
+exceptions
+routing, ir            not finished when this was written
 =====================  ========================================================
 
 The hold misses are the scan inputs of ``u_res_xbar.gen_mid[2].result[17]``
@@ -757,3 +760,25 @@ steps join registers under different copies of the cloned crossbar gates, the
 global route had them at +7.9 ps or better, and the swap ECO has no cell to
 swap on a wire from an output to a scan input. ``signoff/pending`` now holds
 the two misses of this run in place of run 30's five rows.
+
+The project's own checks on run 35 (``make flat-timing-top THREADS=4`` and
+``make scan-shift-top``, from the same build):
+
+==========================  ===================================================
+check                       result
+==========================  ===================================================
+scan shift, cluster         SCAN SHIFT PASS: all 68 chains, lengths 662 to
+                            1,466, in 99 s
+flat timing, func SS        FAIL: setup -7.3 ps (``scan_in[61]`` into a first
+                            scan flop of ``u_tile7``; ``scan_out[29]`` -4.1 ps),
+                            hold -17.1 ps
+flat timing, func FF        FAIL: setup +167.4 ps, hold -17.2 ps
+flat timing, shift SS       FAIL: hold -60.0 ps, into the D input of each
+                            tile's ``u_queue`` hold-load register (seven of the
+                            eight tiles, -60.0 to -0.3 ps)
+flat timing, shift FF       FAIL: hold -31.1 ps
+==========================  ===================================================
+
+The functional hold matches the top's own run. The shift-mode misses into the
+tiles' queue registers appear only in flat timing, which times both levels'
+netlists with their parasitics; their cause was not read in this session.
