@@ -416,7 +416,7 @@ make-signoff run of commit 754f614, run 24          tile SIGNOFF OPEN (open: ir,
 cluster sign-off run, routed layout of commit       SIGNOFF FAIL: 25 passed, clocks and levels among them;
 4559afe on the tile of run 27, run 30               failed: crossings; open: slack, electrical
 cluster sign-off run, routed layout of run 35       no verdict line yet when this was written. Function,
-(flow of commit fa631c1, ECO step of a6efeec)       DRC, LVS, clocks, SDC, grid, placement, macros,
+(flow of commit fa631c1, ECO step of a6efeec)       DRC, LVS, clocks, SDC, IR, grid, placement, macros,
                                                     parasitics, corners and power passed; slack,
                                                     electrical and crossings
                                                     failed, the last two only on pending rows of run 30

@@ -748,8 +748,8 @@ slack                  output setup -26.3 ps at SS (``u_tile3/scan_out[1]`` to
                        has nothing under it; the reset inputs' shift hold is met
 clocks, sdc,           pass (port skew and clock slew among clocks' items)
 constrained,
-exceptions
-routing, ir            not finished when this was written
+exceptions, ir
+routing                not finished when this was written
 =====================  ========================================================
 
 The hold misses are the scan inputs of ``u_res_xbar.gen_mid[2].result[17]``
@@ -769,6 +769,7 @@ check                       result
 ==========================  ===================================================
 scan shift, cluster         SCAN SHIFT PASS: all 68 chains, lengths 662 to
                             1,466, in 99 s
+reset-x, netlist            RESET X PASS (``make reset-x-netlist``)
 flat timing, func SS        FAIL: setup -7.3 ps (``scan_in[61]`` into a first
                             scan flop of ``u_tile7``; ``scan_out[29]`` -4.1 ps),
                             hold -17.1 ps

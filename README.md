@@ -38,7 +38,7 @@ figure:
 Every other setup endpoint passes in both modes (-107.3 ps in run 30), no
 data pin is over the slew limit (22 in run 30), the reset inputs' shift hold
 is met (-107.0 ps in run 30), and the crossing entries match the netlist.
-Sign-off's DRC, LVS, clocks (port skew and clock slew), SDC, grid,
+Sign-off's DRC, LVS, clocks (port skew and clock slew), SDC, IR, grid,
 placement, macros, parasitics, corners and power pass. The run itself ended with crossings, electrical and slack failed: the
 rows of `signoff/pending` that it read still described run 30's misses, and
 sign-off fails a row with nothing under it; the rows above replace them.
@@ -113,14 +113,15 @@ of control mutants.
 Each miss of a sign-off check is a row of `signoff/pending` with its figure
 (run 35). Beyond those:
 
-- The cluster's sign-off run on run 35 had not finished its routing and IR
-  checks, nor written its verdict, when this was written; the layout it
+- The cluster's sign-off run on run 35 had not finished its routing check,
+  nor written its verdict, when this was written; the layout it
   judges is the one above.
 - Flat timing on run 35 fails: functional setup -7.3 ps at SS (`scan_in[61]`
   into a first scan flop of `u_tile7`), hold -17.2 ps at FF, and shift-mode
   hold -60.0 ps at SS into each tile's queue hold-load register, a miss that
   neither level's own run sees; its cause has not been read. All 68 chains
-  shift clean on run 35 (`make scan-shift-top`).
+  shift clean on run 35 (`make scan-shift-top`), and the four-state reset
+  simulation of its netlist passes.
 - Run 35 is not a clean `make` run: it reused run 32's placement (six
   threads) and its route was taken on to the ECO by hand, before the route
   stage learnt to take markers against the guide ring. The flow of commit
