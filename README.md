@@ -102,7 +102,7 @@ of control mutants.
 | cells, top | at most 30,000 | 25,235 at synthesis, 37,694 at global route with buffers (commit 91bd202) | runs/levels.rst, runs/top-backend.rst |
 | tile starting utilization | 53% | 52.9%; 55.6% routed | runs/tile-placement.rst, tile sign-off run |
 | SLVT share | at most 32% per level | tile 4.8%, top 7.4% after the swap ECO (run 35) | finish reports |
-| scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the routed cluster shift clean (run 30) | `make scan-shift-tile`, `make scan-shift-top` |
+| scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the routed cluster shift clean (runs 30 and 35) | `make scan-shift-tile`, `make scan-shift-top` |
 | tile power, sustained workload | | 47.1 mW | tile sign-off run 27 |
 | static IR, tile share | at most 0.5% | passes on both rails | tile sign-off run 27, commit d327deb |
 | static IR at 1.25 x peak, cluster | at most 3% per rail | the top's own grid at its measured power: 1.13% on VDD, 1.42% on VSS (sign-off IR check, layout of commit 91bd202); at the eight tile sites, top and tile drops added at 1.25 x peak: at most 1.46% on VDD and 1.60% on VSS, 8 of 8 pass (`make ir-top`, map in `runs/lpm_cluster_ir.png`, run 30) | cluster sign-off run, runs/top-signoff.rst; `make ir-top`, run 30 |
