@@ -415,12 +415,12 @@ make-signoff run of commit 754f614, run 24          tile SIGNOFF OPEN (open: ir,
                                                     levels. The target exits with status 1.
 cluster sign-off run, routed layout of commit       SIGNOFF FAIL: 25 passed, clocks and levels among them;
 4559afe on the tile of run 27, run 30               failed: crossings; open: slack, electrical
-cluster sign-off run, routed layout of run 35       no verdict line yet when this was written. Function,
-(flow of commit fa631c1, ECO step of a6efeec)       DRC, LVS, clocks, SDC, IR, grid, placement, macros,
-                                                    parasitics, corners and power passed; slack,
-                                                    electrical and crossings
-                                                    failed, the last two only on pending rows of run 30
-                                                    with nothing under them
+cluster sign-off run, routed layout of run 35       SIGNOFF FAIL: 24 passed; failed: routing (three guide-ring
+(flow of commit fa631c1, ECO step of a6efeec)       markers), slack, crossings, electrical. Function,
+                                                    DRC, LVS, clocks, SDC, IR, grid, placement, macros,
+                                                    parasitics, corners and power passed;
+                                                    electrical and crossings failed only on pending
+                                                    rows of run 30 with nothing under them
 ==================================================  ===========================================================
 
 Each miss is a row of ``signoff/pending`` with its figure (run 35):

@@ -42,7 +42,7 @@ run    level        commit     stage reached    WNS      TNS        hold     ove
 32     lpm_cluster  899081e    global route     -134.7   -23,774    +10.0    0         not run   222,653 um2, 64%    top-closure.rst
 33     lpm_cluster  899081e    detailed route   n/a      n/a        n/a      0         not run   not recorded        top-closure.rst
 34     lpm_cluster  1be2bde    global route     -132.3   -23,071    +8.5     0         not run   222,617 um2, 64%    top-closure.rst
-35     lpm_cluster  fa631c1+   finish           -27.9    -27.9      -17.2    0         3 (DRT)   222,617 um2, 64%    top-closure.rst
+35     lpm_cluster  fa631c1+   sign-off         -26.3    -26.3      -17.2    0         3 (DRT)   222,617 um2, 64%    top-closure.rst
 =====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
 
 Run 30 is run 29's global route taken through the detailed route, the swap

@@ -749,7 +749,11 @@ slack                  output setup -26.3 ps at SS (``u_tile3/scan_out[1]`` to
 clocks, sdc,           pass (port skew and clock slew among clocks' items)
 constrained,
 exceptions, ir
-routing                not finished when this was written
+routing                failed: the three markers against the guide ring, which
+                       stayed in the database that the check reads (2 Metal
+                       Spacing, 1 Short, M6, x = 220.5 um)
+verdict                SIGNOFF FAIL, 24 passed; failed: crossings, routing,
+                       slack, electrical (levels and goals pass)
 =====================  ========================================================
 
 The hold misses are the scan inputs of ``u_res_xbar.gen_mid[2].result[17]``
@@ -783,3 +787,11 @@ flat timing, shift FF       FAIL: hold -31.1 ps
 The functional hold matches the top's own run. The shift-mode misses into the
 tiles' queue registers appear only in flat timing, which times both levels'
 netlists with their parasitics; their cause was not read in this session.
+
+Sign-off's routing check reads the database's obstructions, so the guide ring
+counted against the three wires even though it is no layer of the layout.
+The route stage now removes the ring once routing is done (check
+``guide_ring_removed``, seen to pass on run 35's route and to fail when run a
+second time on the same database, with no ring left). No route has run with
+it yet. Power on run 35 is 401.2 mW (401.4 mW on run 30), 27,189 timed
+endpoints.

@@ -33,6 +33,22 @@ check_result router_violations [expr {$violations == $ring_markers}] \
   "$violations violations after the last iteration, $ring_markers of them against the guide ring outside the keep-out"
 set violations [expr {$violations - $ring_markers}]
 
+# The ring only guides the router. Sign-off's routing check reads the
+# database's obstructions, and on run 35 it failed the three ring markers, so
+# the ring leaves the database once routing is done.
+lassign [monitor_box] x0 y0 x1 y1
+set ring_dbu [ord::microns_to_dbu 0.5]
+set ring_box [list [expr {$x0 - $ring_dbu}] [expr {$y0 - $ring_dbu}] [expr {$x1 + $ring_dbu}] [expr {$y1 + $ring_dbu}]]
+set removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $ring_box} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+check_result guide_ring_removed [expr {$removed == 5}] "$removed of the guide ring's 5 obstructions (M2 to M6) removed"
+
 # The kit has no antenna rules, and the tile's abstract carries no antenna
 # values either, so this reads zero unless the technology LEF changes.
 set antenna_nets [check_antennas -report_file $reports/route_antenna.rpt]

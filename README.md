@@ -25,22 +25,22 @@ routed tile of commit d327deb ends SIGNOFF PASS with 28 checks passed, setup
 +14.2 ps at SS and hold +10.6 ps at FF in both modes (run 27,
 runs/tile-signoff.rst, fifth pass). The cluster is not. Its last `signoff run`
 is on the routed layout of run 35 (the flow of commit fa631c1 with the ECO
-step of commit a6efeec, on run 32's placement; runs/top-closure.rst). Its
-timing, DRC, LVS, crossings and the function checks are in; its verdict
-line is not (below). Its misses, each a row of `signoff/pending` with its
-figure:
+step of commit a6efeec, on run 32's placement; runs/top-closure.rst), which
+ended SIGNOFF FAIL with 24 checks passed; failed: crossings, routing, slack and
+electrical. Its misses, each a row of `signoff/pending` with its figure:
 
 | check | run 35 | cause |
 |---|---|---|
 | output setup, functional | -26.3 ps at SS, 1 endpoint | `u_tile3`'s chain tail `scan_out[1]` down the whole spine to the port `scan_out[29]`, against the 100 ps output budget |
+| routing | 3 markers on M6 | wires against the flow's own guide ring 0.5 um outside the monitor keep-out, which stayed in the database that the check reads; no layer of the layout (DRC and LVS pass); the route stage now removes the ring |
 | hold, functional and shift | -17.2 ps at FF, 5 endpoints | scan inputs fed straight from their chain neighbours in the result crossbar and the ring master, and one data input (-4.1 ps); +7.9 ps at global route, and the swap ECO has no cell to swap on those wires |
 
 Every other setup endpoint passes in both modes (-107.3 ps in run 30), no
 data pin is over the slew limit (22 in run 30), the reset inputs' shift hold
 is met (-107.0 ps in run 30), and the crossing entries match the netlist.
 Sign-off's DRC, LVS, clocks (port skew and clock slew), SDC, IR, grid,
-placement, macros, parasitics, corners and power pass. The run itself ended with crossings, electrical and slack failed: the
-rows of `signoff/pending` that it read still described run 30's misses, and
+placement, macros, parasitics, corners and power pass. Crossings and electrical failed only because the rows of
+`signoff/pending` that the run read still described run 30's misses, and
 sign-off fails a row with nothing under it; the rows above replace them.
 
 Run 35 is the first route of the flow's clock structure: clock gates with
@@ -49,7 +49,9 @@ per-tile reset registers beside their tiles, flops named after their RTL
 registers and a resistance-aware global route. Its route ended with three
 router markers against the flow's own guide ring round the monitor keep-out,
 which is no layer of the layout, and was taken on to the ECO by hand; the
-route stage now takes such markers, and only those, as met (commit 08edb50).
+route stage now takes such markers, and only those, as met (commit 08edb50),
+and removes the ring from the database after routing, since sign-off's
+routing check read the ring and failed those three markers.
 
 `make signoff` from a clean checkout of commit 754f614 rebuilt both levels
 from RTL to GDS and ran both `signoff run`s and the project's own checks in
@@ -113,9 +115,6 @@ of control mutants.
 Each miss of a sign-off check is a row of `signoff/pending` with its figure
 (run 35). Beyond those:
 
-- The cluster's sign-off run on run 35 had not finished its routing check,
-  nor written its verdict, when this was written; the layout it
-  judges is the one above.
 - Flat timing on run 35 fails: functional setup -7.3 ps at SS (`scan_in[61]`
   into a first scan flop of `u_tile7`), hold -17.2 ps at FF, and shift-mode
   hold -60.0 ps at SS into each tile's queue hold-load register, a miss that
