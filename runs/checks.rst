@@ -38,6 +38,8 @@ global-route stage              the tile's clock tree database, global-routed wi
 top route stage, ring markers   marker reports with a marker inside the keep-out, one 5    each counted as a marker not against the
 (``route_markers.tcl``)         um from the ring, one between two nets, one without an     ring, so ``router_violations`` would fail;
                                 obstruction, one unparsed block                            ``tests/test_route_markers.tcl``, in CI
+top route stage                 run 35's routed database with its guide ring already       ``guide_ring_removed`` failed: 0 of the 5
+(``guide_ring_removed``)        removed (the removal run a second time)                    obstructions removed
 ==============================  =========================================================  ==============================================
 
 The bad-input runs of the two simulations can be repeated with ``make
