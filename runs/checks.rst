@@ -44,6 +44,9 @@ top route stage, ring markers   marker reports with a marker inside the keep-out
                                 obstruction, one unparsed block                            ``tests/test_route_markers.tcl``, in CI
 top route stage                 run 35's routed database with its guide ring already       ``guide_ring_removed`` failed: 0 of the 5
 (``guide_ring_removed``)        removed (the removal run a second time)                    obstructions removed
+shift case analysis guard       three scan flops, with the timer's cell search made to     stopped: "2 SE pins found for 3 scan flops";
+(``set_shift_case_analysis``)   lose the last one (``tests/test_shift_case_guard.tcl``,    the same netlist without the fault passes
+                                in CI)
 ==============================  =========================================================  ==============================================
 
 The bad-input runs of the two simulations can be repeated with ``make
@@ -51,3 +54,8 @@ scan-shift-bad`` and ``make reset-x-bad``, which pass only when each planted
 fault is caught. The reset run also failed once on the design itself: the
 ring master's ``ring_out_first`` and ``ring_out_last`` had no reset and were
 unknown after it, which commit 5adf4a5 mended.
+
+The shift case analysis guard could not be tripped by a netlist alone. A scan
+flop without a timing view, one whose view lacks the SE pin and one inside a
+kept module were each still found with its SE pin, so its test plants the
+fault in the timer's answer instead.

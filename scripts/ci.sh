@@ -56,6 +56,9 @@ else
   tail -n 40 build/ci/flow.log
 fi
 
+# the shift case analysis guard against a lost scan flop
+step shift-case-guard env LIB_DIR=build/lib tclsh tests/test_shift_case_guard.tcl
+
 # placed tile against its floorplan and scan targets
 step tile-floorplan openroad -no_init -no_splash -exit scripts/check_tile_floorplan.tcl
 
