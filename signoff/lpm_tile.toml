@@ -154,6 +154,13 @@ scheme = "qualified"
 from = ["u_ring_access.read_word[*]_DFFHQNx1_ASAP7_75t_L_D"]
 reason = "read data, captured before the acknowledge rises and held until the next access. The ring node's output buffer loads it only in the response state, which it enters on the synchronized acknowledge"
 
+# The tile's ring ports driven directly, with back-to-back flits and a stalled ring_out,
+# so that the ring node's input buffer fills. The cluster's ring master never does this.
+[[extra_bench]]
+top = "lpm_tile_ring_tb"
+files = ["tb/lpm_tile_ring_tb.sv"]
+plusargs = ["+test=back_to_back", "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2"]
+
 # The sustained run at the signed-off ring period: table loads then take the
 # real 10 ns per ring cycle instead of the bench's faster preload clock.
 [power]
