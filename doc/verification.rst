@@ -186,6 +186,38 @@ All runs together must stay under 40 seconds, because the gate-level runs and
 the mutants repeat them many times. The figures map to the signoff goals as
 ``bench_latency_cycles``, ``bench_levels`` and ``bench_lookups_per_kcycle``.
 
+Tile ring bench
+---------------
+
+The cluster's ring master sends one command at a time and is always ready for
+the reply, so a tile's ring node never holds a second flit in its input
+buffer. A second bench of the tile alone (``lpm_tile_ring_tb``, an extra
+bench of the tile's sign-off configuration) drives the tile's ring ports
+directly and checks every ``ring_out`` flit exactly and in order against the
+words it wrote: responses with status and read data, forwarding with one hop
+taken off, framing, no lost or extra flit, and ``ring_in_ready`` honoured.
+
+==========================  ======================================================
+run                         drives
+==========================  ======================================================
+``back_to_back``            every bank written and read back with no idle
+                            cycle, each pairing of bit 31 in the flits queued
+                            behind a claimed command, long forwarded streams,
+                            bad banks, a burst during a core reset
+``backpressure``            ten fixed ``ring_out_ready`` patterns, ``ring_out``
+                            held low while flits keep arriving until
+                            ``ring_in_ready`` falls, stalls of 1, 2 and 5 cycles
+                            inside five-flit responses, random stalls
+``random``, seeds 1 and 2   about 480 random packets with changing gaps and
+                            stalls and a core reset in the middle
+==========================  ======================================================
+
+Sign-off counts an extra bench in the coverage and mutant checks but not in
+its bench check or at a release. Not covered: ring reset, broken framing on
+``ring_in``, wrong data-flit counts, ring accesses during lookup traffic and
+a core reset during an access. The bench requires only that ``ring_in_ready``
+falls, since the specification gives the tile's buffer no depth.
+
 
 Project scripts
 ===============
@@ -273,16 +305,17 @@ run yet.
    * - ``lookups_per_kcycle``
      - 3,893, against a goal of 3,800 (tile sign-off run, commit d7b5d36)
    * - coverage
-     - 97.8% of lines and 91.7% of branches over the tile's RTL (tile
-       sign-off run, commit d7b5d36), 98.2% and 94.3% over the cluster's
+     - 99.4% of lines and 96.3% of branches over the tile's RTL with the
+       tile ring bench (``--only bench,coverage``, commit c86d789), 97.8% and
+       91.7% with the cluster bench alone; 98.2% and 94.3% over the cluster's
        (``signoff run --only lock,design,bench,coverage,mutants`` on the
        cluster, commit d7b5d36)
    * - mutants
-     - 90% of 30 and 95% of 20 in control logic at the tile (bars 85%
-       and 70%), 100% of 30 and 90% of 20 at the cluster, both with the
-       probe roots (``signoff run --only bench,mutants``). Before them,
-       86.7% and 95% at the tile (commit 91bd202) and 90% and 90% at the
-       cluster. The survivors left are listed below.
+     - 96.7% of 30 and 100% of 20 in control logic at the tile with the tile
+       ring bench (bars 85% and 70%; ``signoff run signoff/lpm_tile.toml
+       --only bench,mutants``), 90% and 95% with the cluster bench alone;
+       100% of 30 and 90% of 20 at the cluster, both with the probe roots.
+       The survivors left are listed below.
    * - gate-level simulation
      - every run passes on the tile's synthesized and final netlists from
        three random starts and from all ones (commit d7b5d36). The first run
@@ -323,18 +356,20 @@ run yet.
 Surviving mutants
 -----------------
 
-Six mutants survive the bench. None changes what the cluster's ports can see
-under the interface, and the bench reaches nothing inside the cluster.
+With the tile ring bench the tile's draw has one survivor left and the
+cluster's keeps its own. No test at the ports of its level can see any of
+them.
 
 * Level 5's bank enable ignoring whether a lookup is still live (tile). A
-  finished lookup then reads the bank once more. Only power changes, because
-  the node register loads for live lookups alone.
-* The ring node's input flit buffer: entry 0's clock gate always enabled,
-  bit 31 of entry 1 inverted, and the second entry never valid (tile and
-  cluster). The ring master sends one command at a time and is always ready
-  for the reply, and a node pops its input every cycle while it receives, so
-  no buffer ever holds a flit at the cluster level. A bench that drives a
-  tile's ring ports directly would reach them.
+  finished lookup then reads the bank once more, and only power changes,
+  because the node register loads for live lookups alone. No port carries
+  the bank's enable or the words it reads for a finished lookup.
 * Level 0's reset term of ``node_valid`` removed (cluster). The register's
-  source is reset, so it clears one cycle into a reset, and the interface's
-  core reset lasts far longer.
+  source is reset, so it clears one cycle into a reset. The interface's core
+  reset lasts far longer than one cycle, and no port answers during it.
+* The ring node's input flit buffer (cluster). Inside the cluster the tiles'
+  ring inputs are driven by the ring master alone, which sends one command at
+  a time and is always ready for the reply, so no input of the cluster can
+  make a tile's buffer hold a second flit. The tile ring bench catches the
+  three buffer mutants of the tile's draw (entry 0's clock gate always
+  enabled, bit 31 of entry 1 inverted, the second entry never valid).
