@@ -187,8 +187,10 @@ tee -quiet -append -file $reports/cts_shift_hold.rpt "report_checks -path_delay 
 read_function_constraints
 
 # legalisation
+# No optimize_mirroring here: it sorts nets by length from a table keyed by
+# their addresses, so nets of equal length come in a different order in each
+# session, and two builds of one input mirrored 17,279 and 17,276 cells.
 detailed_placement
-optimize_mirroring
 set failed [catch {check_placement -verbose -report_file_name $reports/cts_legality.rpt} message]
 check_result placement_legal [expr {!$failed}] [expr {$failed ? $message : "every cell on a legal site"}]
 global_connect
