@@ -284,6 +284,43 @@ every flop. ``test_mode`` bypasses the reset synchronizers. In functional
 operation both are 0. The repository constrains only these two modes, and
 capture timing and the test patterns are outside it.
 
+Scan heads and tails
+--------------------
+
+A tile chain's ``scan_in`` and ``scan_out`` run between the south-edge port
+and the tile's pin with no register on the way, up to about 750 um for the
+north tiles. In functional mode they still carry the 100 ps port budgets
+below, so the wire itself must be fast. Placement's repair buffers these nets
+for slew alone, with ``BUFx2`` about 100 um apart, and in run 36 the tail to
+``scan_out[29]`` took seven segments of 73 to 113 ps and missed output setup
+by 40.0 ps.
+
+The placement stage therefore rebuilds all 128 of them as equal segments of
+``BUFx12f_ASAP7_75t_L``, at most 100 um long, on a lane 3 um out from the
+tile's edge (``flow/top/spine_repeaters.tcl``), and keeps those repeaters from
+later resizing. A buffer of drive resistance *R*, intrinsic delay *t*\ :sub:`0`
+and input capacitance *C*, driving *l* um of wire with *r* and *c* per um,
+takes about *t*\ :sub:`0` + *R*\ (*cl* + *C*) + *rl*\ (*cl*/2 + *C*), and the
+delay per um is least at *l* = sqrt(2(*t*\ :sub:`0` + *RC*)/(*rc*)). With the
+SS Liberty at 40 ps of input slew
+and the kit's layer RC:
+
+=======================  =======  ===============  ======  =====  ========  =========
+buffer                   *R*      *t*\ :sub:`0`    *C*     layer  best *l*  segment
+                         (kΩ)     (ps)             (fF)           (um)      of 100 um
+                                                                            (ps)
+=======================  =======  ===============  ======  =====  ========  =========
+``BUFx2_ASAP7_75t_L``    2.57     25.0             0.52    M3     97        96
+                                                           M5     126       88
+``BUFx12f_ASAP7_75t_L``  0.455    23.2             2.26    M3     93        67
+                                                           M5     121       53
+                                                           M7     162       43
+=======================  =======  ===============  ======  =====  ========  =========
+
+The ``BUFx2`` row reproduces run 36's segments. The stronger buffer saves
+about 30 ps per 100 um on the lower layers and more where the global router
+lifts the net, about 200 ps on a 750 um tail.
+
 
 Port budgets
 ============

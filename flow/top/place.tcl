@@ -68,6 +68,20 @@ read_sdc $::env(SDC_FILE)
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 repair_design
 
+# scan heads and tails
+source flow/top/spine_repeaters.tcl
+set planned [plan_spine_repeaters $spine_repeater_buffer $spine_repeater_spacing_um $spine_repeater_lane_um \
+  $tile_scan_chains $first_tile_scan_chain]
+set handle [open $reports/place_spine_repeaters.rpt w]
+puts $handle [format "%-14s %9s %10s" port "length um" repeaters]
+foreach {port length count} $planned {
+  puts $handle [format "%-14s %9.1f %10d" $port $length $count]
+}
+close $handle
+set repeaters [tcl::mathop::+ {*}[lmap {port length count} $planned {set count}]]
+check_result spine_repeaters [expr {[llength $planned] / 3 == 2 * 8 * $tile_scan_chains}] \
+  "[expr {[llength $planned] / 3}] scan heads and tails, $repeaters repeaters"
+
 # Global placement stops early in a spine this sparse and can leave cells over
 # the monitor, which has no rows. Legalisation moves them out.
 detailed_placement
@@ -75,6 +89,7 @@ set failed [catch {check_placement -verbose -report_file_name $reports/place_leg
 check_result placement_legal [expr {!$failed}] [expr {$failed ? $message : "every cell on a legal site"}]
 global_connect
 check_supply_pins
+puts "spine repeaters: [keep_spine_repeaters] kept from resizing"
 
 # placed timing
 estimate_parasitics -placement

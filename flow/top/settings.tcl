@@ -71,6 +71,15 @@ set congestion_iterations 20
 set clock_ports {core_clk ring_clk}
 set scan_chains 4
 set scan_strip_width 10.0
+# Scan heads and tails of the tiles' chains, scan_in[4 + 8t + c] and
+# scan_out[4 + 8t + c] for chain c of u_tile<t>. The buffer and spacing are
+# derived in nimba-lpm integration (Scan heads and tails). The lane runs this
+# far from the tile's edge, clear of its 2 um halo.
+set tile_scan_chains 8
+set first_tile_scan_chain 4
+set spine_repeater_buffer BUFx12f_ASAP7_75t_L
+set spine_repeater_spacing_um 100
+set spine_repeater_lane_um 3.0
 set slvt_share_max 0.32
 # Reset distribution registers, one copy for each tile: NAME[i]_reg drives the
 # pin PIN of u_tile<i> and sits beside that pin after global placement.

@@ -39,7 +39,7 @@ top: gds-top $(TOP)/reports/final.png
 # With the views pointed elsewhere, it stops on a missing file instead.
 $(eval $(call stage_hash,lpm_cluster,floorplan,$(TOP_SETTINGS) flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pins.tcl flow/scan_replace.tcl $(BUMP_TABLE) $(TILE_LEF) $(TOP)/synth.v))
 $(eval $(call stage_hash,lpm_cluster,pdn,$(TOP_SETTINGS) flow/top/pdn.tcl $(BUMP_TABLE) $(TOP)/floorplan.odb))
-$(eval $(call stage_hash,lpm_cluster,place,$(TOP_SETTINGS) flow/top/place.tcl flow/top/tile_pin_registers.tcl flow/scan_stitch.tcl $(SDC_lpm_cluster) $(TILE_LIBERTY) $(TOP)/pdn.odb))
+$(eval $(call stage_hash,lpm_cluster,place,$(TOP_SETTINGS) flow/top/place.tcl flow/top/tile_pin_registers.tcl flow/top/spine_repeaters.tcl flow/scan_stitch.tcl $(SDC_lpm_cluster) $(TILE_LIBERTY) $(TOP)/pdn.odb))
 $(eval $(call stage_hash,lpm_cluster,place_report,$(TOP_SETTINGS) flow/top/place_report.tcl $(TILE_LIBERTY) $(TOP)/place.odb))
 $(eval $(call stage_hash,lpm_cluster,floorplan_targets,flow/top/check_floorplan.tcl $(BUMP_TABLE) $(POWER_SOURCES) $(TOP)/place.odb))
 
