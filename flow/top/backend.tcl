@@ -59,6 +59,10 @@ set hold_buffer_percent 40
 set hold_pad_rounds 4
 set hold_pad_buffer BUFx2_ASAP7_75t_R
 set hold_pad_setup_cost_ps 40
+# Scan inputs are padded at global route to this margin, above the largest move
+# of their hold from the global route to the route (26.2 ps, in the second
+# clean build of commit 75cc132).
+set hold_scan_margin_ps 30
 # Repair aims this far inside the 320 ps slew limit: on the routed top, 82 nets
 # that global routing had inside it ended up to 28% over.
 set slew_margin_percent 25

@@ -1,5 +1,5 @@
 # Structure of the top's core clock ahead of the tree builder: clock gates split
-# by place and a trunk up the spine
+# along the scan chains and a trunk up the spine
 #
 # Wide clock gates. The tree builder puts one gate ahead of a subtree that
 # reaches all of the gate's registers, so the gate is clocked that subtree's
@@ -7,9 +7,15 @@
 # it: in run 32 the result crossbar's tail gate was clocked 188 ps ahead of its
 # enable's launch and missed setup by 134.7 ps at global route. A gate with more
 # registers than one leaf cluster holds is therefore cloned, one copy for each
-# group of its registers by place, each copy at its group's centre with the
-# same clock, enable and test enable. The registers and what they store are
-# unchanged; sign-off's equivalence proves clock gates as enables.
+# group of its registers, each copy at its group's centre with the same clock,
+# enable and test enable. The registers and what they store are unchanged;
+# sign-off's equivalence proves clock gates as enables.
+#
+# The chains were stitched at placement with each gate's registers together.
+# Groups cut by place let the chain cross between copies many times, and the
+# hold of such steps moved by up to 26 ps from the global route to the route
+# (runs 35 and 36), after the global route's hold repair. Groups are therefore
+# runs of the chain order, each a few adjacent strips of the stitch's snake.
 
 # Clock pins of registers and cells below a net: {iterm ...}
 proc clock_gate_sinks {net} {
@@ -28,23 +34,86 @@ proc pins_centre {iterms} {
     [expr {round([tcl::mathop::+ {*}$ys] / double($count))}]]
 }
 
-# Pins in count groups of near-equal size, by cuts across the longer side of
-# each part's bounding box in turn
-proc split_by_place {iterms count} {
-  if {$count <= 1} {
-    return [list $iterms]
+# The scan flop or port that feeds a scan input, through buffers, inverters and
+# lockup latches: an instance name, port:NAME, or {} where the walk stops
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return port:[[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      return [$inst getName]
+    } elseif {[string match DLL* $master]} {
+      set net [[$inst findITerm D] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
   }
-  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  # lsort is a merge sort: ties keep the pins' order, so the cut repeats.
-  set keyed [lmap iterm $iterms {list [lindex [$iterm getAvgXY] $axis] $iterm}]
+  return {}
+}
+
+# Position of every scan flop along the chains, {instance position ...}, the
+# chains one after the other from their scan_in ports
+proc scan_chain_positions {} {
+  set next [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set source [scan_source [$inst findITerm SI]]
+      if {$source ne ""} {
+        dict set next $source [$inst getName]
+      }
+    }
+  }
+  set positions [dict create]
+  set position 0
+  foreach head [lsort -dictionary [lsearch -all -inline [dict keys $next] {port:scan_in*}]] {
+    set flop [dict get $next $head]
+    while {![dict exists $positions $flop]} {
+      dict set positions $flop [incr position]
+      if {![dict exists $next $flop]} {
+        break
+      }
+      set flop [dict get $next $flop]
+    }
+  }
+  return $positions
+}
+
+# Pins in count groups of near-equal size, cut along the scan chains, so that
+# one chain step at most joins registers under two copies of a gate. Pins off
+# the chains go last.
+proc split_by_chain {iterms count positions} {
+  set keyed {}
+  set index 0
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]
+    set key [expr {[dict exists $positions $name] ? [dict get $positions $name] : 1000000000 + [incr index]}]
+    lappend keyed [list $key $iterm]
+  }
   set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
-  set first [expr {$count / 2}]
-  set cut [expr {round([llength $sorted] * double($first) / $count)}]
-  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-    [split_by_place [lrange $sorted $cut end] [expr {$count - $first}]]]
+  set groups {}
+  for {set group 0} {$group < $count} {incr group} {
+    set first [expr {round([llength $sorted] * double($group) / $count)}]
+    set last [expr {round([llength $sorted] * double($group + 1) / $count) - 1}]
+    lappend groups [lrange $sorted $first $last]
+  }
+  return $groups
 }
 
 # Clones every clock gate with more than group_max pins below it. Returns the
@@ -55,6 +124,8 @@ proc clone_clock_gates {group_max} {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set inst
   }]
+  set positions [scan_chain_positions]
+  puts "clock gates: [dict size $positions] scan flops on the chains"
   set added 0
   foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]
@@ -66,7 +137,7 @@ proc clone_clock_gates {group_max} {
     if {$count < 2} {
       continue
     }
-    set groups [split_by_place $sinks $count]
+    set groups [split_by_chain $sinks $count $positions]
     set name [$gate getName]
     for {set index 0} {$index < [llength $groups]} {incr index} {
       set group [lindex $groups $index]

@@ -7,13 +7,16 @@
 # room for the buffer's delay at the slow corner.
 
 # The endpoints of failing hold paths that are the data inputs of the top's
-# own cells, as a list of {pin-name hold-slack-ps}. Pin names are gathered
-# before any property is read, since reading one updates the timer and frees
-# the path objects.
-proc hold_pad_endpoints {margin_ps} {
+# own cells, as a list of {pin-name hold-slack-ps}. A scan input is held to
+# its own margin. Pin names are gathered before any property is read, since
+# reading one updates the timer and frees the path objects.
+proc hold_pad_endpoints {margin_ps {scan_margin_ps {}}} {
+  if {$scan_margin_ps eq ""} {
+    set scan_margin_ps $margin_ps
+  }
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $margin_ps] {
+      -slack_max [expr {max($margin_ps, $scan_margin_ps)}]] {
     lappend ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
   }
   set result {}
@@ -27,7 +30,11 @@ proc hold_pad_endpoints {margin_ps} {
     if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
       continue
     }
-    if {[[$db_pin getMTerm] getName] ni {D SI SE}} {
+    set terminal [[$db_pin getMTerm] getName]
+    if {$terminal ni {D SI SE}} {
+      continue
+    }
+    if {$slack >= ($terminal eq "SI" ? $scan_margin_ps : $margin_ps)} {
       continue
     }
     lappend result [list $name $slack]
@@ -55,14 +62,15 @@ proc insert_pad {iterm master name} {
 # Returns the number of delay buffers added. Each round estimates the
 # parasitics again with the given command; the wire ECO on the routed top
 # gives none, since it times on extracted parasitics.
-proc pad_hold {margin_ps rounds buffer_cell setup_cost_ps {prefix hold_pad} {estimate {estimate_parasitics -global_routing}}} {
+proc pad_hold {margin_ps rounds buffer_cell setup_cost_ps {prefix hold_pad} {estimate {estimate_parasitics -global_routing}} \
+    {scan_margin_ps {}}} {
   set master [[ord::get_db] findMaster $buffer_cell]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     if {[llength $estimate]} {
       {*}$estimate
     }
-    set ends [hold_pad_endpoints $margin_ps]
+    set ends [hold_pad_endpoints $margin_ps $scan_margin_ps]
     # setup slack of every endpoint first, so that the timer updates once
     set chosen {}
     set skipped 0
@@ -109,12 +117,12 @@ proc functional_setup_slacks {} {
 # room for each buffer comes from the functional mode, read beforehand, since a
 # register input that the shift mode pads may be on a one-cycle path; an input
 # with no functional path (a scan input) has room.
-proc pad_shift_hold {margin_ps rounds buffer_cell setup_cost_ps setup_room {prefix shift_hold_pad}} {
+proc pad_shift_hold {margin_ps rounds buffer_cell setup_cost_ps setup_room {prefix shift_hold_pad} {scan_margin_ps {}}} {
   set master [[ord::get_db] findMaster $buffer_cell]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -global_routing
-    set ends [hold_pad_endpoints $margin_ps]
+    set ends [hold_pad_endpoints $margin_ps $scan_margin_ps]
     set chosen {}
     set skipped 0
     foreach end $ends {
