@@ -18,6 +18,10 @@ set eco_hold_rounds 4
 set eco_paths 2000
 set eco_hold_margin_ps 15
 set eco_setup_margin_ps 15
+# Setup swaps go on until this much slack is left, so that a rebuild with a
+# few ps of noise gives the same verdict: run 36 closed at exactly 0 ps and a
+# second build of the same commit read -3.6 ps.
+set eco_setup_target_ps 10
 set eco_slvt_max 0.25
 # drivers of nets whose slew passes this, short of the Liberty's 320 ps
 set eco_slew_target_ps 300
@@ -59,7 +63,7 @@ eco_summary $reports/eco_before.rpt
 # twin first, as sign-off's netlist and the finish stage's check expect.
 puts "eco: [restore_sequential_lvt] registers and latches back to LVT"
 set slew_swaps [slew_swap $eco_slew_target_ps $eco_hold_margin_ps $eco_slvt_max]
-set setup_swaps [vt_swap max $eco_setup_rounds $eco_paths $eco_hold_margin_ps $eco_slvt_max]
+set setup_swaps [vt_swap max $eco_setup_rounds $eco_paths $eco_hold_margin_ps $eco_slvt_max $eco_setup_target_ps]
 set hold_swaps [vt_swap min $eco_hold_rounds $eco_paths $eco_setup_margin_ps $eco_slvt_max]
 write_swaps $reports/eco_swaps.rpt [concat $slew_swaps $setup_swaps $hold_swaps]
 eco_summary $reports/eco_after.rpt

@@ -57,6 +57,13 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 -format end > $reports/final_${corner}_min.rpt
 }
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/final_paths.rpt
+# the tiles' scan tails and heads, and the tail of u_tile3's chain 1 stage by stage
+report_checks -path_delay max -corner slow -to [get_ports {scan_out[*]}] -group_path_count 68 -endpoint_path_count 1 \
+  -format end > $reports/final_scan_ports.rpt
+report_checks -path_delay max -corner slow -to [get_pins {u_tile*/scan_in[*]}] -group_path_count 64 -endpoint_path_count 1 \
+  -format end >> $reports/final_scan_ports.rpt
+report_checks -path_delay max -corner slow -to [get_ports {scan_out[29]}] -fields {slew capacitance} -digits 1 \
+  >> $reports/final_scan_ports.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/final_hold_paths.rpt
 report_tns > $reports/final_timing.rpt
 report_wns >> $reports/final_timing.rpt

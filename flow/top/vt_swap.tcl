@@ -55,13 +55,14 @@ proc restore_sequential_lvt {} {
   return $restored
 }
 
-# Cells on the data part of the failing paths of one kind (max or min),
-# each once, as a dictionary from instance name to instance.
-proc failing_path_cells {kind paths} {
+# Cells on the data part of the paths of one kind (max or min) with less
+# than target_ps of slack, each once, as a dictionary from instance name to
+# instance.
+proc failing_path_cells {kind paths {target_ps 0}} {
   # Pins are gathered first: asking a pin for its clocks updates the timer,
   # which frees the path objects still being read.
   set pins {}
-  foreach path_end [find_timing_paths -path_delay $kind -group_path_count $paths -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count $paths -endpoint_path_count 1 -slack_max $target_ps] {
     lappend pins {*}[[$path_end path] pins]
   }
   set cells [dict create]
@@ -123,14 +124,14 @@ proc slvt_count {} {
   return [list $count $total]
 }
 
-# One repair by swaps. For setup (kind max), cells on failing setup paths go to
-# SLVT; for hold (kind min), cells on failing hold paths go to RVT. A cell is
-# swapped only where the other check through it keeps the margin, in ps. A
-# round that makes the other check worse is taken back and ends the repair
-# (a worse worst slack, or a total negative slack worse by more than the
-# tolerance), as does reaching the SLVT share. Returns the swaps as
-# {inst old-master}.
-proc vt_swap {kind rounds paths margin_ps slvt_max} {
+# One repair by swaps, until the worst slack of its kind reaches target_ps.
+# For setup (kind max), cells on paths below the target go to SLVT; for hold
+# (kind min), to RVT. A cell is swapped only where the other check through it
+# keeps the margin, in ps. A round that makes the other check worse is taken
+# back and ends the repair (a worse worst slack, or a total negative slack
+# worse by more than the tolerance), as does reaching the SLVT share. Returns
+# the swaps as {inst old-master}.
+proc vt_swap {kind rounds paths margin_ps slvt_max {target_ps 0}} {
   set other [expr {$kind eq "max" ? "min" : "max"}]
   set tag [expr {$kind eq "max" ? "SL" : "R"}]
   set swapped {}
@@ -139,12 +140,12 @@ proc vt_swap {kind rounds paths margin_ps slvt_max} {
     set other_before [sta::worst_slack_cmd $other]
     set other_tns_before [sta::total_negative_slack_cmd $other]
     set other_failing_before [failing_endpoints $other]
-    if {$before >= 0} {
+    if {$before * 1e12 >= $target_ps} {
       break
     }
     set this_round {}
     set kept 0
-    dict for {name inst} [failing_path_cells $kind $paths] {
+    dict for {name inst} [failing_path_cells $kind $paths $target_ps] {
       set twin [vt_twin [[$inst getMaster] getName] $tag]
       if {$twin eq ""} {
         continue
