@@ -367,9 +367,10 @@ them.
 * Level 0's reset term of ``node_valid`` removed (cluster). The register's
   source is reset, so it clears one cycle into a reset. The interface's core
   reset lasts far longer than one cycle, and no port answers during it.
-* The ring node's input flit buffer (cluster). Inside the cluster the tiles'
-  ring inputs are driven by the ring master alone, which sends one command at
-  a time and is always ready for the reply, so no input of the cluster can
-  make a tile's buffer hold a second flit. The tile ring bench catches the
-  three buffer mutants of the tile's draw (entry 0's clock gate always
-  enabled, bit 31 of entry 1 inverted, the second entry never valid).
+* The ring node's input flit buffer with its second entry never valid
+  (cluster, ``valid1`` stuck at 0). Inside the cluster the tiles' ring
+  inputs are driven by the ring master alone, which sends one command at a
+  time and is always ready for the reply, so no input of the cluster can make
+  a tile's buffer hold a second flit. The tile ring bench catches the same
+  fault in the tile's draw, with the buffer's other two (entry 0's clock gate
+  always enabled, bit 31 of entry 1 inverted).
