@@ -6,10 +6,39 @@
 # buffer of its own in front of it, one a round, while its setup slack keeps
 # room for the buffer's delay at the slow corner.
 
+# Whether a scan input's chain step joins two clock nets: the register or
+# latch that feeds it, through buffers and delay cells, hangs on another
+# clock net than the input's own register, or the step starts at a port.
+proc scan_step_crosses_clock {iterm} {
+  set clock [[[$iterm getInst] findITerm CLK] getNet]
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set inst [$driver getInst]
+    set source [$inst findITerm CLK]
+    if {$source ne "NULL"} {
+      return [expr {[$source getNet] ne $clock}]
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 1
+}
+
 # The endpoints of failing hold paths that are the data inputs of the top's
-# own cells, as a list of {pin-name hold-slack-ps}. A scan input is held to
-# its own margin. Pin names are gathered before any property is read, since
-# reading one updates the timer and frees the path objects.
+# own cells, as a list of {pin-name hold-slack-ps}. A scan input whose chain
+# step joins two clock nets is held to its own margin, since the route moves
+# such nets' clocks apart; within one clock net the two registers move
+# together. Pin names are gathered before any property is read, since reading
+# one updates the timer and frees the path objects.
 proc hold_pad_endpoints {margin_ps {scan_margin_ps {}}} {
   if {$scan_margin_ps eq ""} {
     set scan_margin_ps $margin_ps
@@ -34,7 +63,7 @@ proc hold_pad_endpoints {margin_ps {scan_margin_ps {}}} {
     if {$terminal ni {D SI SE}} {
       continue
     }
-    if {$slack >= ($terminal eq "SI" ? $scan_margin_ps : $margin_ps)} {
+    if {$slack >= $margin_ps && !($terminal eq "SI" && $slack < $scan_margin_ps && [scan_step_crosses_clock $db_pin])} {
       continue
     }
     lappend result [list $name $slack]
