@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Time, memory and violations of each step of a detailed route's log."""
+"""Time, memory and violations of each step and pass of a detailed route's log."""
 import argparse
 import re
 import sys
 
-STEP = re.compile(r"\[INFO DRT-\d+\] Start (pin access|track assignment|routing data preparation|detail routing|(\d+)(?:st|nd|rd|th) optimization iteration)\.")
-PROGRESS = re.compile(r"elapsed time = (\d+):(\d\d):(\d\d), memory = ([\d.]+) \(MB\)")
+START = re.compile(r"\[INFO DRT-\d+\] Start (pin access|track assignment|routing data preparation|detail routing)\.")
+SUMMARY = re.compile(r"\[INFO DRT-0267\] cpu time = (\d+):(\d\d):(\d\d), elapsed time = (\d+):(\d\d):(\d\d), "
+                     r"memory = ([\d.]+) \(MB\), peak = ([\d.]+) \(MB\)")
 VIOLATIONS = re.compile(r"Number of violations = (\d+)\.")
+COMPLETE = re.compile(r"\[INFO DRT-\d+\] Complete detail routing\.")
 
 
 def seconds(hours, minutes, secs):
@@ -14,25 +16,37 @@ def seconds(hours, minutes, secs):
 
 
 def read_steps(lines):
-    steps = []
+    rows = []
+    step = None
+    violations = None
+    passes = 0
     for line in lines:
-        match = STEP.search(line)
+        match = START.search(line)
         if match:
-            name = f"iteration {match.group(2)}" if match.group(2) else match.group(1)
-            steps.append({"step": name, "elapsed": None, "peak_mb": 0.0, "violations": None})
+            step = match.group(1)
             continue
-        if not steps:
-            continue
-        match = PROGRESS.search(line)
-        if match:
-            step = steps[-1]
-            step["elapsed"] = seconds(*match.group(1, 2, 3))
-            step["peak_mb"] = max(step["peak_mb"], float(match.group(4)))
+        if COMPLETE.search(line):
+            step = "whole detailed route"
             continue
         match = VIOLATIONS.search(line)
         if match:
-            steps[-1]["violations"] = int(match.group(1))
-    return steps
+            violations = int(match.group(1))
+            continue
+        match = SUMMARY.search(line)
+        if not match:
+            continue
+        if violations is not None:
+            label = f"pass {passes}"
+            passes += 1
+        elif step is not None:
+            label = step
+        else:
+            continue
+        rows.append({"step": label, "elapsed": seconds(*match.group(4, 5, 6)),
+                     "peak_mb": float(match.group(8)), "violations": violations})
+        violations = None
+        step = None
+    return rows
 
 
 def main():
@@ -40,16 +54,15 @@ def main():
     parser.add_argument("log")
     args = parser.parse_args()
     with open(args.log, errors="replace") as handle:
-        steps = read_steps(handle)
-    iterations = [step for step in steps if step["step"].startswith("iteration")]
-    if not iterations or any(step["elapsed"] is None for step in iterations):
-        print(f"{args.log}: no complete optimization iteration found", file=sys.stderr)
+        rows = read_steps(handle)
+    if not any(row["step"].startswith("pass") for row in rows):
+        print(f"{args.log}: no detailed routing pass found", file=sys.stderr)
         return 1
-    print(f"{'step':<28} {'elapsed':>9} {'peak GB':>8} {'violations':>10}")
-    for step in steps:
-        elapsed = "-" if step["elapsed"] is None else f"{step['elapsed'] // 60}:{step['elapsed'] % 60:02d}"
-        violations = "-" if step["violations"] is None else str(step["violations"])
-        print(f"{step['step']:<28} {elapsed:>9} {step['peak_mb'] / 1024:8.1f} {violations:>10}")
+    print(f"{'step':<24} {'elapsed':>9} {'peak GB':>8} {'violations':>10}")
+    for row in rows:
+        elapsed = f"{row['elapsed'] // 3600}:{row['elapsed'] % 3600 // 60:02d}:{row['elapsed'] % 60:02d}"
+        violations = "-" if row["violations"] is None else f"{row['violations']:,}"
+        print(f"{row['step']:<24} {elapsed:>9} {row['peak_mb'] / 1024:8.1f} {violations:>10}")
     return 0
 
 

@@ -12,10 +12,11 @@ proc vt_swap_parasitics {} {}
 set vt_swap_tns_tolerance_ps 10
 
 # Logic cells only: registers, latches and clock gates keep LVT, clock nets
-# keep their LVT buffers, and hold buffers keep their delay.
+# keep their LVT buffers, hold buffers keep their delay, and cells kept from
+# resizing (the scan heads' and tails' repeaters) stay as placed.
 proc vt_swappable {inst} {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
+  if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst isDoNotTouch]} {
     return 0
   }
   if {[regexp {^(SDF|DFF|DLL|DHL|ICG|HB|TIE|FILL|TAP|DECAP)} [$master getName]]} {
