@@ -1,6 +1,48 @@
 make signoff from a clean checkout
 ==================================
 
+Repeatability of the top
+------------------------
+
+A second clean build of commit 75cc132 at the same thread count gave the same
+tile as run 36 but a different top from the global route on (setup -111.8
+against -113.8 ps there, and at sign-off -3.6 ps of register setup, -16.1 ps
+of hold, three slews and two M4 markers). A stage's hash covers its input
+database, so the first stage whose hash differs between two builds is the one
+after the stage that did not repeat. Builds on this machine, at 14 threads:
+
+=========  ================  ================  ================  ================
+stage      second build of   run 37, same      run 39, commit    run 39 twin,
+           75cc132           commit            068fce8           same commit
+=========  ================  ================  ================  ================
+synth      6fa2d4945d1a      6fa2d4945d1a      6fa2d4945d1a      6fa2d4945d1a
+floorplan  826bb0a7d551      826bb0a7d551      508c4fa59e02      508c4fa59e02
+pdn        0f685793a0f4      0f685793a0f4      befba6dcd92a      befba6dcd92a
+place      dccb91c39df5      dccb91c39df5      500eecef3ec2      500eecef3ec2
+cts        89d2399989ac      89d2399989ac      3c9a46b13c41      3c9a46b13c41
+grt        95ee26521bf3      050a6063be26      92fdceaebfeb      92fdceaebfeb
+route      0ae0b15dc8fe      not run           992b2b36c24f      same database
+=========  ================  ================  ================  ================
+
+The tile's views of every build began af1511c2821c (fast), aadceafab1d1
+(slow) and ea41b85e2b5d (typical), as the second build's did. Run 37 took the
+flow of commit a07e990, whose flow files equal 75cc132's, and agreed with the
+second build up to the tree stage's input, so the tree stage's output
+differed. Run 38 built the new placement twice, identical, and the tree
+stage on it twice. The two tree stages' logs (whose script differs from
+75cc132's only in how clock gates are split) agree line by line up to
+``optimize_mirroring``, which mirrored 17,279 cells in one and 17,276 in the
+other. It sorts nets by length from a table keyed by their
+addresses, so nets of equal length are taken in a different order in each
+session. A thread count does not change that, so the top's tree stage no
+longer calls it (commit 729c3a2). With it gone, two builds of the new flow
+wrote byte-identical global-route databases (sha256 777251e8a73b8997), the
+twin running beside the main build at a lower priority. The floorplan and
+grid of the new flow were built once and copied; those stages repeated
+between run 37 and the second build. The tile's own placement and tree
+stages still call ``optimize_mirroring``; the tile is kept as signed off, and
+its three builds so far are identical.
+
 Run 36
 ------
 

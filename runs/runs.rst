@@ -44,6 +44,8 @@ run    level        commit     stage reached    WNS      TNS        hold     ove
 34     lpm_cluster  1be2bde    global route     -132.3   -23,071    +8.5     0         not run   222,617 um2, 64%    top-closure.rst
 35     lpm_cluster  fa631c1+   sign-off         -26.3    -26.3      -17.2    0         3 (DRT)   222,617 um2, 64%    top-closure.rst
 36     both         22d5a06+   sign-off         -40.0    -40.0      -6.4     0         0         222,610 um2, 64%    make-signoff.rst
+37     lpm_cluster  a07e990    clock tree       -4,121   -30,714    +9.0     n/a       not run   222,557 um2, 64%    make-signoff.rst
+38     lpm_cluster  b21c5b7\*  global route     -113.5   -21,713    +10.5    0         not run   223,074 um2, 64%    top-closure.rst
 =====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
 
 Run 30 is run 29's global route taken through the detailed route, the swap
@@ -63,7 +65,14 @@ round the keep-out, and its route was taken on by hand (see its record). Run 36 
 ``make signoff`` from a clean checkout of commit 22d5a06 (checks and pending
 rows of 310a83a): the tile as run 27, SIGNOFF PASS; the cluster SIGNOFF OPEN
 with slack open, its figures in the row; its route's one marker is against
-the guide ring and the ring is gone from the database. Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
+the guide ring and the ring is gone from the database. Run 37 is the top of
+commit a07e990 (the flow of release 1.0) built again on this machine to the
+global route, which was stopped once the tree stage's output was seen to
+differ from the second clean build's; its WNS is the tree stage's report,
+before the functional constraints' crossing exceptions. Run 38 is the flow of
+commit b21c5b7 with the tree stage's ``optimize_mirroring`` still in (marked
+\*), every scan input padded to 30 ps at global route (5,794 pads), two builds
+of its placement identical and of its tree stage not. Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
 (tile-backend.rst, third pass). Runs 19 and 20 rebuilt the top on run 18's
 tile views; run 20's worst setup paths are four ``scan_out`` pins in the
 functional mode (see top-backend.rst). Run 21 ended with five markers against
