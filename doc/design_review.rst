@@ -10,6 +10,9 @@ and IR split were recomputed and found consistent. The interface definition that
 followed got a second review of the same kind (SR rows). The plan and the
 specification carry every fix.
 
+CR rows come from a review of the closing plan for release 1.1, made before
+its work began, against the records of runs 24 to 36.
+
 IM rows come from building and running the design: the first synthesis, the
 tile placements and the model and bench work at ``LEVELS`` = 10. Rows marked
 open are accepted for now and listed in *nimba-lpm specification*, section
@@ -197,3 +200,61 @@ tests/, and sign-off checks are named as the signoff command reports them.
        empty entries.
      - open, listed
      - model test VectorTest, four-state reset simulation (not yet run)
+   * - CR-1
+     - The plan sized the spine's dense patch from run 24, at a placement
+       density of 0.70. The density has been 0.55 since run 29, which cut the
+       route's first markers by 17 to 31% but neither its time nor its memory
+       (about 41 GB in runs 35 and 36).
+     - minor, planning only
+     - No cost target from old figures. The route of run 39 was measured by
+       step (``scripts/route_log_steps.py``) and its densest bins by the
+       picture stage; run 36's own build no longer existed to measure.
+     - closed on run 39
+     - runs/top-closure.rst, Route time, memory and density
+   * - CR-2
+     - The route gate of the plan, setup within about 20 ps at global route,
+       never held: runs 29 to 36 read -173.4 to -113.8 ps there, and register
+       setup closes only in the swap ECO after the route.
+     - serious, blocks every route
+     - The gate asks for no overflow, the scan inputs' hold margin, the
+       ``scan_out`` margin and register setup no worse than run 36's global
+       route. Run 39 met it (setup -109.7 ps, ``scan_out[29]`` +85.6 ps, no
+       overflow).
+     - closed on run 39
+     - runs/top-closure.rst, Release 1.1
+   * - CR-3
+     - A fix in a file of the tile's stage hashes (``flow/common.tcl``,
+       ``flow/scan_stitch.tcl``) rebuilds the signed-off tile and, through its
+       Liberty view, every top stage.
+     - serious, schedule
+     - The tile stays as signed off, and release 1.1 changes only the top's
+       own files. Every tile stage hash of run 39 equals run 36's second
+       build's, and its sign-off is SIGNOFF PASS. The tile's setup repair with
+       the SE pins still held stays listed.
+     - closed on run 39
+     - tile ``signoff run`` of run 39
+   * - CR-4
+     - The global route's hold margin on scan inputs came from one run, while
+       the route moved that hold by 16.4 ps in run 36, at least 25.1 ps in
+       run 35 and 26.2 ps in the second build of 75cc132. The chains are
+       grouped by original gate before the tree stage clones those gates.
+     - serious
+     - The cloner splits each gate's registers along the chain order, and a
+       scan input whose chain step joins two clock nets is padded to 30 ps at
+       global route. Measured again on run 39: such steps dropped by up to
+       58.2 ps (33.6 ps apart from one ring-side step), steps within one
+       clock net by up to 13.5 ps. Hold is met at the finish stage (worst scan
+       input +6.0 ps), but the margin is below the largest drop.
+     - partly closed: met on run 39, margin short of the measured drop
+     - runs/top-closure.rst, Scan-input hold
+   * - CR-5
+     - The mutants in the ring node's input flit buffer could not be reached:
+       the tile's bench is the cluster bench, and the ring master never fills
+       that buffer.
+     - minor, verification only
+     - A tile ring bench (``lpm_tile_ring_tb``), written from the
+       specification without reading the ring node's RTL, drives the tile's ring ports with
+       back-to-back flits and back-pressure. It catches all three buffer
+       mutants; the tile reaches 29 of 30 and 20 of 20.
+     - closed
+     - sign-off mutants of the tile (``--only bench,mutants``)

@@ -344,13 +344,13 @@ data, scan and reset ports            shift   4 ns, 0               4 ns, 0
 The request and result budgets work only if the port registers are clocked
 close together. The specification's limit is 30 ps of spread between them,
 and sign-off checks each port register against the mean to within 50 ps.
-The cluster sign-off run (run 23) found 57.1 ps at SS, port 0's input
-registers at 778.1 ps against the mean of 835.2 ps, with 74 of 559 port
-registers over. The route had spread the request ports' registers over
-91.0 ps at SS (top finish, run 22), where the tree stage had them within
-34.2 ps. The same run's worst setup path is a request budget,
-``req0_valid`` into port 0's input clock gate at -121.7 ps at SS.
-
+The clock trunk up the spine and the tree's balancing keep the 552 port
+registers on one branch at the south edge. On run 39's routed parasitics they
+spread 33.3 ps at SS (``gen_port[3].u_port.in_valid`` at 791.0 ps to
+``gen_port[1].u_port.in_data[91]`` at 824.3 ps) and 21.2 ps at FF, over the
+specification's 30 ps, after 28.9 ps at its global route; run 36 read
+29.0 ps. The worst setup path of the request budget in run 39's finish stage
+is ``gen_port[3].u_port.in_data[20]`` at +10.4 ps at SS.
 
 Bumps and supply
 ================
