@@ -43,6 +43,52 @@ between run 37 and the second build. The tile's own placement and tree
 stages still call ``optimize_mirroring``; the tile is kept as signed off, and
 its three builds so far are identical.
 
+Run 39
+------
+
+Run 39 is not a ``make signoff`` from a fresh clone. On a replaced machine
+with an empty build folder, the tile and the top's synthesis were built as
+``make signoff`` builds them (``-j 2 tile synth-top``, ``THREADS=14
+ROUTE_THREADS=14``), and the top in steps from checkouts whose flow files
+equal commit 068fce8 (the swap ECO of 6f065b3), 22:27 to 02:43 UTC. The
+sign-off runs and the project's own checks were then made on that build.
+
+========================  ===========  =====================================================
+step                      ended (UTC)  result
+========================  ===========  =====================================================
+tile, RTL to GDS, views   23:12        every stage hash as in the second build of 75cc132
+top placement, tree       00:02        placement and tree stage each built twice, identical
+top global route          00:20        setup -109.7 ps, hold +10.2 ps, no overflow; the twin
+                                       build's database byte-identical
+top detailed route        02:15        1 h 49 min on 14 threads, peak 39.8 GB, no marker
+swap ECO                  02:23        setup -143.1 to +8.9 ps, hold -7.5 to +0.1 ps (first
+                                       try stopped on a repeater kept from resizing)
+finish, GDS, picture      02:43        setup +10.2 ps, hold +0.3 ps, ``scan_out[29]``
+                                       +52.6 ps
+tile ``signoff run``      02:47        SIGNOFF PASS, 29 passed; ``--release``: SIGNOFF
+                                       PASS, 29 passed
+scan shift, tile and top  02:47        SCAN SHIFT PASS, 8 and 68 chains
+reset-x, RTL and netlist  02:40        RESET X PASS, both
+flat timing               03:05        func SS FAIL: setup -14.1 ps; func FF FAIL: hold
+                                       -4.5 ps; shift SS PASS (+9.0 ps); shift FF PASS
+                                       (+2.3 ps)
+cluster ``signoff run``   running      slack FAILED: hold -0.9 ps at FF in both modes, 3
+                                       endpoints; every other check reported so far passed
+CI, fresh clone b21aa42   03:36        10 passed, 0 failed, 18 min
+========================  ===========  =====================================================
+
+- The cluster's sign-off hold miss: ``ring_in_data[4]`` through its input
+  buffer and three RVT gates into ``u_ring_master.gen_word[2].word[4]``,
+  whose ``ring_clk`` arrives late through the alignment chain. The global
+  route padded it to its 10 ps margin, the route took that to +0.3 ps in the
+  finish stage and -0.9 ps at sign-off, and the swap ECO has no cell on it
+  left to slow. A hold target of 5 ps in the swap ECO was tried on the same
+  route and found no cell to swap, so it was dropped again.
+- The cluster's ``--release`` run was stopped after its slack check failed
+  the same way.
+- ``make ir-top``, the figures and ``make handoff`` were not run on this
+  build.
+
 Run 36
 ------
 

@@ -10,151 +10,148 @@ through `LEVELS` = 10 node levels, one lookup per cycle, with 13 SRAMs. Tables
 are written over a 100 MHz control ring. The design is in ASAP7 at 1.0 GHz
 (SS, 0.63 V, 100 C).
 
-**The design is not signed off.** The tile is: SIGNOFF PASS with 28 checks,
-and with the release bars too. The cluster is not: its `signoff run` ended
-SIGNOFF OPEN with 28 checks passed and one open, slack. Both come from one
-`make signoff` on a fresh clone with an empty build folder, run 36, on the flows of commit 22d5a06 and the checks and
-pending rows of commit 310a83a (runs/make-signoff.rst, Run 36). The cluster's
-misses, each a row of `signoff/pending` with its figure:
+**The design is not signed off.** The tile is: SIGNOFF PASS with 29 checks,
+and with the release bars too. The cluster is not: its `signoff run` on run
+39 failed slack on hold at FF, -0.9 ps in both modes at three endpoints, the
+worst from the ring input `ring_in_data[4]` into the ring master's word
+register `u_ring_master.gen_word[2].word[4]`, a path of RVT cells only
+that the swap ECO cannot slow and that read +0.3 ps in the flow's finish
+stage. Run 36's two misses are closed: `scan_out[29]` has +52.6 ps of output
+setup and the scan inputs' hold is met. At this writing the run was still in
+its routing, DRC, IR, power and clock checks, and every check that had
+reported passed except slack (runs/make-signoff.rst, Run 39).
 
-| check | run 36 | cause |
-|---|---|---|
-| output setup, functional | -40.0 ps at SS, 1 endpoint | `u_tile3`'s chain tail `scan_out[1]` runs about 700 um down the spine to the port `scan_out[29]` at the south edge, in seven repeater segments of 73 to 113 ps, against the 100 ps output budget that the functional mode gives the scan ports |
-| hold, functional and shift | -6.4 ps at FF, 3 endpoints | scan inputs of the result crossbar's mid registers fed straight from their chain neighbours' outputs under other copies of the cloned clock gates; +10.0 ps at global route, moved by the route's clock wires, and the swap ECO has no cell on such a wire to swap. The wire ECO that pads them has not completed its detailed route: twice it stopped on pins without access point, once it was ended for memory beside the clean run |
-
-Every register setup endpoint passes in both modes, and so do DRC, LVS,
-routing, clocks (port skew and clock slew), electrical, SDC, IR, power,
-function, coverage, mutants, levels and the rest. The project's own checks
-on the same build: scan shift of the tile PASS; scan shift of the cluster
-failed in `make signoff` on a Verilator build race and passed on the same
-netlists when run again (the script is mended since); four-state reset of
-RTL and netlists PASS; flat timing FAIL on the same misses (-20.9 ps setup
-at `scan_out[29]`, -6.4 ps hold); static IR at the eight tile sites 8 of 8
-within 3% (`make ir-top`: at most 1.46% on VDD and 1.60% on VSS at 1.25 x
-peak).
+The figures below come from run 39, the top of commit 068fce8 with the swap
+ECO of commit 6f065b3, on this machine's rebuild of the signed-off tile
+(every tile stage hash equal to those of the second clean build of release
+1.0), built with `THREADS=14
+ROUTE_THREADS=14` (runs/make-signoff.rst and runs/top-closure.rst, Release
+1.1). It is not a `make signoff` from a fresh clone: the tile and the top
+were built in steps, in checkouts whose flow files equal the commits named,
+and the sign-off runs were made from the repository's own checkout on that
+build.
 
 <img src="runs/lpm_cluster_routed.png" width="180" alt="routed lpm_cluster: eight tiles beside the spine, ports at the south edge, the monitor keep-out in the spine">
 
-The routed cluster of run 36 (`runs/lpm_cluster_routed.png`, written by
+The routed cluster of run 39 (`runs/lpm_cluster_routed.png`, written by
 `flow/top/final_report.tcl`): the tiles on both sides of the spine, the
 ports' logic at its south end and the monitor's keep-out a third of the way
 up.
 
 ## Targets and results
 
-Every figure is from run 36 (`make signoff` from a clean checkout, flows of
-commit 22d5a06, checks of commit 310a83a) unless the row names another run.
-
-| target | specification | measured, run 36 | where |
+| target | specification | measured, run 39 | where |
 |---|---|---|---|
 | core clock, tile | 1.0 GHz at SS, hold at FF | setup +14.2 ps at SS, hold +10.6 ps at FF, in both modes | tile sign-off run |
-| core clock, cluster | 1.0 GHz at SS, hold at FF | every register setup endpoint met at SS in both modes; output setup -40.0 ps at `scan_out[29]` in the functional mode (1 of 247 endpoints); hold -6.4 ps at FF in both modes (3 of 13,339 endpoints), met at SS and TT | cluster sign-off run |
-| flat timing, both netlists | the same | func SS: setup -20.9 ps (`scan_out[29]`), hold +1.8 ps; func FF: hold -6.4 ps; shift SS: hold +23.2 ps; shift FF: hold -1.1 ps | `make flat-timing-top` |
+| core clock, cluster | 1.0 GHz at SS, hold at FF | every setup endpoint met at SS in both modes, registers and ports (finish stage: register setup +10.2 ps, `scan_out[29]` +52.6 ps); hold -0.9 ps at FF in both modes, 3 of 13,339 endpoints, the worst from `ring_in_data[4]` into `u_ring_master.gen_word[2].word[4]` | cluster sign-off run |
+| flat timing, both netlists | the same | func SS: setup -14.1 ps (`gen_port[3].u_port.in_data[20]`), hold +5.6 ps; func FF: hold -4.5 ps (`u_res_xbar.gen_mid[5].result[14]`); shift SS: hold +9.0 ps; shift FF: hold +2.3 ps | `make flat-timing-top` |
 | lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | sign-off bench, both levels |
 | latency at LEVELS = 10 | at most 47 cycles | 44 | sign-off bench |
 | hot tile | one lookup per cycle | 1,000 per 1,000 cycles | sign-off bench |
-| coverage | 90% of lines and branches | tile 97.8% and 91.7%, cluster 98.2% and 94.3% | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 in control | tile 90% and 95%, cluster 100% and 90% | sign-off mutant check |
+| coverage | 90% of lines and branches | tile 99.4% and 96.3% with the tile ring bench, cluster passed (98.2% and 94.3% on the same RTL in its last recorded run) | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100% with the tile ring bench, cluster 100% and 90% | sign-off mutant check |
 | cells, tile | at most 56,000 | 19,084 logic cells (20,237 at synthesis), 29,145 placed with fill, taps and buffers | tile sign-off run |
-| cells, top | at most 30,000 | 23,097 logic cells (25,294 at synthesis), 39,014 placed with the tree, repair buffers, fill and taps | cluster sign-off run |
+| cells, top | at most 30,000 | 40,656 cells in the finish stage with the tree, repair buffers, 2,056 hold pads and 544 scan repeaters, fill and taps left out; run 36 had 39,014 | cluster sign-off run |
 | tile starting utilization | 53% | 52.9% at placement (runs/tile-placement.rst); 57.1% routed | tile sign-off run |
-| SLVT share | at most 32% per level | tile 4.8%, top 7.6% | finish reports |
-| port register spread, top | at most 30 ps on routed parasitics | 29.0 ps at SS, 19.1 ps at FF (552 registers) | finish stage's report |
-| scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the cluster shift clean (lengths 662 to 1,466) | `make scan-shift-tile`, `make scan-shift-top` (run again, see above) |
-| power, sustained workload | | tile 47.1 mW; cluster 401.0 mW, of which 377.1 mW are the eight tiles at their own run's 47.1 mW each | sign-off power check |
+| SLVT share | at most 32% per level | tile 4.8%, top 7.4% | finish reports |
+| port register spread, top | at most 30 ps on routed parasitics | 33.3 ps at SS, 21.2 ps at FF (552 registers); 28.9 ps at global route | finish stage's report |
+| scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the cluster shift clean (lengths 662 to 1,466) | `make scan-shift-tile`, `make scan-shift-top` |
+| power, sustained workload | | tile 47.1 mW; cluster not reported by run 39's sign-off run at this writing (401.0 mW in run 36) | sign-off power check |
 | static IR, tile share | at most 0.5% | 0.30% | tile sign-off run |
-| static IR at 1.25 x peak, cluster | at most 3% per rail | the top's own grid at its measured power: 1.40% (9.78 mV, sign-off IR check); at the eight tile sites, top and tile drops added at 1.25 x peak: at most 1.46% on VDD and 1.60% on VSS, 8 of 8 pass (map in `runs/lpm_cluster_ir.png`) | cluster sign-off IR check; `make ir-top` |
+| static IR at 1.25 x peak, cluster | at most 3% per rail | not reported by run 39's sign-off run at this writing; `make ir-top` not run on run 39 (run 36: 1.40%, and at most 1.60% at the tile sites) | cluster sign-off IR check; `make ir-top` |
 
 ## Closed and open
 
-Closed on run 36: the tile's sign-off (SIGNOFF PASS, also with the release
-bars); every register setup endpoint of the cluster in both modes; the
-cluster's DRC, LVS and routing (0 router markers in the database; the route's
-one marker against the flow's guide ring round the keep-out is taken as met
-and the ring removed), clocks (port skew 20.6 ps from the mean at SS against
-50 ps, clock slew 40.1 ps at TT against 60 ps), electrical (no slew,
-capacitance or fanout miss), SDC, exceptions, crossings, IR, power, levels
-and goals; the port registers' spread, 29.0 ps at SS on routed parasitics
-against the plan's 30 ps (design review DR-6, closed on this run); the reset
-inputs' shift-mode hold; the hand-off views (`make handoff`, 46 checks).
+Closed on run 39:
 
-Open, each a row of `signoff/pending` with its figure (the table above):
-output setup at `scan_out[29]` and hold on three scan inputs. Beyond those:
+- The top builds repeatably. Its first stage that did not repeat was the
+  tree stage, whose `optimize_mirroring` ordered nets of equal length by
+  their addresses; without it two builds wrote byte-identical global-route
+  databases (runs/make-signoff.rst, Repeatability of the top).
+- The scan tails and heads. Placement rebuilds the 128 nets between the
+  tiles' scan pins and the south-edge ports as equal segments of
+  `BUFx12f_ASAP7_75t_L` at most 100 um apart (doc/integration.rst, Scan heads
+  and tails). `scan_out[29]` went from -42.5 to +52.6 ps in the finish stage,
+  its segments from 73 to 113 ps to 64 to 77 ps; the worst `scan_out` is
+  +15.2 ps and the worst tile `scan_in` +79.0 ps at SS. Sign-off's slack check passes every setup item of both modes.
+- Scan-input hold. The clock gates are cloned along the chain order, and a
+  scan input whose chain step joins two clock nets is padded to 30 ps at
+  global route. The worst scan input holds +6.0 ps at FF in the finish stage
+  (-6.4 ps in run 36). Sign-off passes hold on every scan input.
+- The swap ECO aims at 10 ps of setup slack and leaves the planned repeaters
+  alone: register setup +10.2 ps at SS in the finish stage.
+- The tile ring bench (`tb/lpm_tile_ring_tb.sv`) catches the three mutants
+  in the ring node's input flit buffer; the tile's draw is at 29 of 30 and 20
+  of 20 (doc/verification.rst, Tile ring bench).
+- `set_shift_case_analysis`'s guard was seen to stop on a lost scan flop
+  (`tests/test_shift_case_guard.tcl`, in CI); a netlist alone could not trip
+  it (runs/checks.rst).
+- The review of the closing plan, CR-1 to CR-5, is in doc/design_review.rst
+  with the run or test that closes each.
 
-- The cluster's `signoff run --release`: the first try ran beside the
-  sign-off run with the highest out-of-memory score and was ended by the
-  kernel in its IR check; the second, started on its own at 13:47, ended
-  at 15:36, after release 1.0 was tagged: SIGNOFF FAIL, 28 passed, failed:
-  slack (the two open misses, which the release bars do not let stand).
-- The output setup at `scan_out[29]` has had three attempts: the swap ECO
-  (the path's repeaters are SLVT), the clock structure that clocks the port
-  registers at the mean (run 35: -26.3 ps; run 36: -40.0 ps, the same
-  repeaters and a later capture reference), and the scan tails' false path
-  from `ring_clk`, which covers only chain 7. What limits it is about 700 um
-  of wire from `u_tile3`'s west edge to the south edge in seven segments of
-  73 to 113 ps; repeaters spaced and sized for the wire, or the net on the
-  upper layers, are the next step, and both need a new route.
-- The hold on the scan inputs has had three attempts: hold pads at global
-  route (+10.0 ps there), the clock structure of run 35 (-38.3 to -17.2 ps;
-  run 36: -6.4 ps), and the wire ECO with only hold pads on run 35's route
-  (162 pads, +10.0 ps before routing), whose detailed route grew to 34.4 GB
-  in its first pass and was ended for memory beside the clean run
-  (runs/top-closure.rst, Hold pads on run 35's route). The wire ECO needs the
-  machine to itself; its route has not completed in any attempt.
-- Flat timing fails on the same two misses. Its shift-mode hold misses of
-  run 35 (-60.0 ps into each tile's queue register) were the tile's declared
-  synchroniser crossings, which flat timing now leaves out of hold as each
-  level's own sign-off does (scripts/flat_crossings.py).
-- `make signoff`'s scan shift of the cluster stopped on a Verilator build
-  race at 14 jobs (the script is mended in commit b6fe57a); the chains pass
-  on the same netlists. So the target exited with status 1 for that step too.
-- The top's insertion is still set by the north tiles (about 850 ps at SS);
-  at the fast corner their registers come up to 72 ps after the top's mean,
-  and the hold padding covers it.
-- The top's detailed route takes 1 h 33 min on 14 threads with a peak of
-  40.9 GB (run 36), most of it in one dense patch of the spine
-  (runs/top-closure.rst, Detailed route time and memory).
-- The router's own DRC check found 46 markers within 20 um of the keep-out
-  once the guide ring was removed from run 35's route, where the route had
-  reported none and sign-off's DRC found none; not understood.
-- The tile's setup repair after its shift-mode hold repair runs with the scan
-  flops' SE pins still held (runs/tile-signoff.rst, fifth pass).
+Open, the first two in `signoff/pending` under keys of the project's own:
+
+- The port registers spread 33.3 ps at SS on run 39's routed parasitics,
+  over the specification's 30 ps (28.9 ps at its global route; run 36 read
+  29.0 ps). Sign-off's own port skew check, each register within 50 ps of the mean, had not reported at this writing.
+- Flat timing fails in the functional mode: setup -14.1 ps at SS at
+  `gen_port[3].u_port.in_data[20]`, where the flat netlist's mean clock
+  arrival counts the tiles' registers too and moves the port budgets'
+  reference 24.6 ps from the top's own, and hold -4.5 ps at FF at
+  `u_res_xbar.gen_mid[5].result[14]` from `u_tile5`'s result register,
+  +7.7 ps in the top's own finish stage with the tile's fast view. That
+  12 ps between the tile's view and its flat netlist is not explained yet.
+  The shift mode passes at both corners.
+- Thin margins on run 39: hold +0.3 ps at FF on the ring side
+  (`u_ring_master.gen_word[2].word[4]`) in the finish stage, the swap ECO
+  aiming at 0 ps for hold; the route moved scan-input hold by up to 58.2 ps
+  (33.6 ps apart from one ring-side step), more than the 30 ps margin; the
+  faster heads left `u_tile0/scan_in[6]` at +6.2 ps of shift-mode hold at
+  global route, where no pad reaches a tile pin.
+- The wire ECO was not run on run 39: it needs the machine to itself, about
+  35 to 40 GB, and the sign-off runs had it. Its route has not completed in
+  any attempt (runs/top-closure.rst, Hold pads on run 35's route), and run
+  39's finish needed no new cell.
+- Run 39 is not a `make signoff` from a fresh clone with an empty build
+  folder, which takes about five and a half hours. The cluster's `--release` run was stopped once its slack check had failed as the sign-off run's did; the tile's passed.
+- `make handoff` was not run on run 39; the hand-off views were last read
+  back on run 36. DRC with two further sampling seeds (2 and 3) was still
+  running on run 39's layout at this writing.
+- The top's detailed route takes 1 h 49 min on 14 threads with a peak of
+  39.8 GB, its first two passes 51 minutes of it; nothing was cut.
+- The router's own DRC check without the guide ring finds 14 markers round
+  the keep-out on run 39's route, twelve of them at M5 wire ends just below
+  the ring's former edge, where the route had none (runs/top-closure.rst,
+  Markers round the keep-out).
+- The M4 spacing markers that sign-off found at (188.09, 156.61) um in the
+  second build of release 1.0 could not be read: that build is gone. Run
+  39's own DRC and routing checks had not reported at this writing.
+- The tile keeps `optimize_mirroring` in its placement and tree stages, as
+  signed off; its builds so far are identical. Its setup repair after the
+  shift-mode hold repair runs with the scan flops' SE pins still held
+  (runs/tile-signoff.rst, fifth pass).
 - The result crossbar's tail gate copy is clocked about 130 ps ahead of its
-  registers at the tree stage (the builder's subtree under each copy); the
-  swap ECO closes its enable path.
-- `set_shift_case_analysis` stops if it finds fewer SE pins than scan flops;
-  that guard has not been seen to fail on a bad input.
-- Six mutants survive the bench (doc/verification.rst, Surviving mutants):
-  they change only an extra SRAM read, the ring input buffer's second entry,
-  which the cluster never fills, and one reset term. None is visible at the
-  cluster's ports.
+  registers at the tree stage; the swap ECO closes its enable path.
+- Three mutants survive across both draws (doc/verification.rst, Surviving
+  mutants): an extra SRAM read, one reset term and, at the cluster, the ring
+  input buffer's second entry, which no cluster input can fill. None is
+  visible at the ports of its level.
 - Known weaknesses of the table format (level-0 capacity and the linear VPC
   hash) are listed in the specification and the design review.
 - No locked limit was found to misstate the requirements.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the annotated tag `v1.0`. It contains the RTL, the bench and
-reference model, the constraints of both levels and modes, the flow from RTL
-to GDS and hand-off views (`make signoff`, `make handoff`), the sign-off
-configurations with the locked limits and the pending list, the project's
-own checks, and the records of every run under runs/. It rests on run 36:
-the tile is signed off (SIGNOFF PASS, release bars included); the cluster is
-not (SIGNOFF OPEN, slack: the two misses above). Views, netlists, GDS and
-SPEF are not in the repository: `make signoff` and then `make handoff` build
-them into `build/handoff/` (see Hand-off views), and run 36's were read back
-by `make handoff`'s 46 checks. The tagged commit differs from the commits
-that run 36 ran (flows of 22d5a06, checks of 310a83a) only in records, in
-the scan shift script's build order (commit b6fe57a) and in the top's routed
-picture, which `make top` now draws (commit 8e6330f); no flow stage's input
-differs.
+Each release is recorded in RELEASES.rst with its commit, the run it rests
+on, what it contains and what is open. Release 1.0 is commit 75cc132, on run
+36. Release 1.1 is not made, because the cluster is not signed off.
 
 ## Outlines
 
 <img src="runs/lpm_tile_routed.png" width="210" alt="routed lpm_tile: bucket banks, ten node levels and the next-hop bank, pins on the west edge">
 
-The routed tile (`runs/lpm_tile_routed.png`, the tile of runs 27 and 36,
-which are identical): bucket banks in the first column, node levels 0 to 3
+The routed tile (`runs/lpm_tile_routed.png`, the tile of runs 27, 36 and
+39, which are identical): bucket banks in the first column, node levels 0 to 3
 down, 4 to 7 up, 8 and 9 and the next-hop bank down, all pins on the west
 edge that faces the spine.
 
@@ -241,7 +238,7 @@ build of commit 754f614). Integration is described in doc/integration.rst.
 |---|---|
 | rtl/ | the Verilog, one module per file |
 | sim/ | simulation models of the SRAM macros and the clock-gate cell |
-| tb/ | the cluster testbench |
+| tb/ | the cluster testbench, the tile ring bench and the reset bench |
 | model/ | reference model and table builder; `python3 -m model.gen_cases tests/cases` writes the vectors |
 | tests/ | model tests and the generated vectors |
 | constraints/ | SDC by level and mode (`func`, `shift`) |
@@ -270,6 +267,7 @@ It runs the model tests, the test of the hold exceptions that flat timing
 takes from both levels' synchroniser crossings (`tests/test_flat_crossings.py`),
 the test of the route stage's reading of router
 markers against the keep-out's guide ring (`tests/test_route_markers.tcl`),
+the test of the shift case analysis guard (`tests/test_shift_case_guard.tcl`),
 the four-state reset simulation of the RTL, `signoff
 run signoff/lpm_cluster.toml --only lock,design,bench,mutants,coverage`, the
 tile flow through global placement (`make ci-flow`), the tile floorplan and
@@ -279,8 +277,8 @@ left to `make signoff`, which takes hours. The top's floorplan check
 (`flow/top/check_floorplan.tcl`) is not in CI: it reads the placed top, which
 needs the routed tile's abstract and about 25 minutes of floorplan, grid and
 placement beyond CI's budget. From an empty build folder on a fresh clone
-(commit 4862218) with an empty HOME, `.ci/run` took 15 minutes on this
-machine, beside a sign-off run, and ended with `9 passed, 0 failed`.
+(commit b21aa42) with an empty HOME, `.ci/run` took 18 minutes on this
+machine, beside two sign-off runs, and ended with `10 passed, 0 failed`.
 runs/checks.rst
 shows each of the project's own checks failing on a bad input.
 
@@ -295,6 +293,7 @@ shows each of the project's own checks failing on a bad input.
 | `make reset-x` | four-state reset simulation of the RTL and of the synthesized netlists |
 | `make ir-top`, `make flat-timing-top` | static IR at the eight tile sites with its map and site table, flat timing of both levels in sta |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, each read back (see Hand-off views) |
+| `python3 scripts/route_log_steps.py build/lpm_cluster/logs/top/route.log` | time, peak memory and markers of each step and pass of a detailed route |
 | `make figures` | utilization, SLVT share, clock insertion and skew by level, and the bench's latency and throughput |
 | `make scan-shift-bad`, `make reset-x-bad` | the simulations on planted faults; they pass only when every fault is caught |
 | `python3 -m unittest tests.test_model tests.test_flat_crossings` | model tests, and the test of flat timing's crossing exceptions |
