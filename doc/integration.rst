@@ -460,26 +460,26 @@ cluster sign-off run, routed layout of run 35       SIGNOFF FAIL: 24 passed; fai
                                                     rows of run 30 with nothing under them
 make-signoff run 36, clean checkout of commit       tile SIGNOFF PASS (28 passed; with the release bars too);
 22d5a06 (checks of 310a83a)                         cluster SIGNOFF OPEN: 28 passed; open: slack
+run 39, top of commit 068fce8 on the same tile      tile SIGNOFF PASS (29 passed; with the release bars too);
+                                                    cluster: slack failed on hold at FF, -0.9 ps at three
+                                                    ring input paths (runs/make-signoff.rst, Run 39)
 ==================================================  ===========================================================
 
-Each miss is a row of ``signoff/pending`` with its figure (run 36):
+Run 39 closes run 36's two misses: ``scan_out[29]`` has +52.6 ps of output
+setup in the finish stage, its tail rebuilt as planned repeaters (Scan heads
+and tails), and the scan inputs' hold is met in both modes. Its own misses:
 
 =================================  =====================================================================
 check                              miss
 =================================  =====================================================================
-cluster output setup, func         -40.0 ps at SS, one endpoint: ``u_tile3``'s chain tail into the port
-                                   ``scan_out[29]``, about 700 um down the spine, against its 100 ps
-                                   output budget
-cluster hold, func and shift       -6.4 ps at FF, 3 endpoints: scan inputs of the result crossbar's mid
-                                   registers fed straight from their chain neighbours
+cluster hold, func and shift       -0.9 ps at FF, 3 endpoints: ``ring_in_data[4]`` and its neighbours
+                                   through RVT gates into the ring master's word registers, +0.3 ps in
+                                   the finish stage
+port register spread               33.3 ps at SS on routed parasitics, over the specification's 30 ps
+flat timing                        func SS setup -14.1 ps at a port register (the flat mean arrival
+                                   counts the tiles' registers), func FF hold -4.5 ps from a tile's
+                                   result register into the result crossbar
 =================================  =====================================================================
-
-On run 36 every register setup endpoint passes, no data pin is over the slew
-limit, the reset inputs' shift hold is met, and DRC, LVS, routing, clocks,
-IR and power pass. The routed port registers spread 29.0 ps at SS (plan:
-30 ps), and sign-off's port skew is 20.6 ps from the mean. All 68 chains
-shift clean. Flat timing of both levels reads the same two misses (-20.9 ps
-of setup at ``scan_out[29]`` at SS, -6.4 ps of hold at FF).
 
 Beyond the pending rows these items are open:
 
@@ -488,8 +488,9 @@ Beyond the pending rows these items are open:
   twice it stopped on pins without access point (DRT-1231), and once its
   route reached 34.4 GB in its first pass and was ended for memory. It runs
   only with ``TOP_WIRE_ECO=1``.
-* The views in this document come from run 36 (``make handoff``, 46 checks).
-* The tile itself is signed off (run 27, SIGNOFF PASS).
+* The views in this document come from run 36 (``make handoff``, 46 checks);
+  ``make handoff`` was not run on run 39.
+* The tile itself is signed off (runs 27, 36 and 39, SIGNOFF PASS).
 * The limits of the table format (level-0 capacity and the linear VPC hash)
   are listed in *nimba-lpm specification*, section Known weaknesses. They
   reduce how many routes fit in a tile and never change a result.
