@@ -333,25 +333,26 @@ run yet.
    * - scan shift simulation
      - all 8 chains of the final tile netlist pass (662 and 663 flops,
        chain 7 with a lockup latch); all 68 chains of the routed cluster pass
-       (run 36, lengths 662 to 1,466; run again after a Verilator build race
-       stopped the step in ``make signoff``)
+       (run 39, lengths 662 to 1,466)
    * - four-state reset simulation
      - passes on the RTL in every release order and on the final netlists of
-       both levels (run 36)
+       both levels (runs 36 and 39)
    * - IR at eight sites, worst site and rail
      - 8 of 8 pass; worst 1.60% on VSS at ``u_tile5`` and 1.46% on VDD at
        1.25 x peak (run 36, ``make ir-top``)
    * - flat timing, worst setup and hold slack
-     - fails on the cluster's two open misses: func SS setup -20.9 ps at
-       ``scan_out[29]``, func FF hold -6.4 ps, shift FF hold -1.1 ps; shift SS
-       passes (run 36). The levels' declared synchroniser crossings get hold
+     - run 39: func SS setup -14.1 ps at a port register, func FF hold
+       -4.5 ps from a tile's result register; shift SS and FF pass (+9.0 and
+       +2.3 ps). The levels' declared synchroniser crossings get hold
        exceptions, as in each level's own sign-off run
    * - ``signoff run`` verdict, ``lpm_tile``
-     - PASS, 28 checks, also with ``--release`` (run 36, as run 27)
+     - PASS, 29 checks, also with ``--release`` (run 39; 28 checks in runs
+       27 and 36, before the tile ring bench)
    * - ``signoff run`` verdict, ``lpm_cluster``
-     - OPEN, 28 checks passed; slack open: output setup -40.0 ps at
-       ``scan_out[29]``, hold -6.4 ps at FF on three scan inputs (run 36,
-       runs/make-signoff.rst)
+     - slack failed on run 39: hold -0.9 ps at FF in both modes at three ring
+       input paths; run 36's output setup and scan-input hold misses are
+       closed there (runs/make-signoff.rst, Run 39). Run 36: OPEN, 28 checks
+       passed
 
 Surviving mutants
 -----------------
