@@ -72,8 +72,9 @@ reset-x, RTL and netlist  02:40        RESET X PASS, both
 flat timing               03:05        func SS FAIL: setup -14.1 ps; func FF FAIL: hold
                                        -4.5 ps; shift SS PASS (+9.0 ps); shift FF PASS
                                        (+2.3 ps)
-cluster ``signoff run``   running      slack FAILED: hold -0.9 ps at FF in both modes, 3
-                                       endpoints; every other check reported so far passed
+cluster ``signoff run``   05:03        SIGNOFF FAIL: 28 passed; failed: slack (hold -0.9 ps
+                                       at FF in both modes, 3 endpoints) and record
+                                       (runs/signoff.csv held run 35's figures)
 CI, fresh clone b21aa42   03:36        10 passed, 0 failed, 18 min
 ========================  ===========  =====================================================
 
@@ -84,8 +85,14 @@ CI, fresh clone b21aa42   03:36        10 passed, 0 failed, 18 min
   finish stage and -0.9 ps at sign-off, and the swap ECO has no cell on it
   left to slow. A hold target of 5 ps in the swap ECO was tried on the same
   route and found no cell to swap, so it was dropped again.
+- The rest of the cluster's run: DRC (720 of 3,600 windows), LVS, routing
+  (the check took most of the run's 2 h 15 min), clocks (port skew 19.6 ps
+  from the mean at SS, clock slew 44.2 ps at TT), electrical, IR 1.40%,
+  power 400.8 mW, coverage 98.2% and 94.3%, mutants 100% and 90%, levels and
+  goals pass. Setup is +8.7 ps at SS, the swap ECO's aim of 10 ps not quite
+  reached.
 - The cluster's ``--release`` run was stopped after its slack check failed
-  the same way.
+  the same way. DRC with two further seeds did not finish in the session.
 - ``make ir-top``, the figures and ``make handoff`` were not run on this
   build.
 

@@ -17,9 +17,11 @@ worst from the ring input `ring_in_data[4]` into the ring master's word
 register `u_ring_master.gen_word[2].word[4]`, a path of RVT cells only
 that the swap ECO cannot slow and that read +0.3 ps in the flow's finish
 stage. Run 36's two misses are closed: `scan_out[29]` has +52.6 ps of output
-setup and the scan inputs' hold is met. At this writing the run was still in
-its routing, DRC, IR, power and clock checks, and every check that had
-reported passed except slack (runs/make-signoff.rst, Run 39).
+setup and the scan inputs' hold is met. The run ended SIGNOFF FAIL with 28
+checks passed, failed: slack and record (runs/signoff.csv still held run 35's
+figures); DRC, LVS, routing, clocks, electrical, IR, power, function and
+levels pass (runs/make-signoff.rst, Run 39). The hold miss is now a pending
+row.
 
 The figures below come from run 39, the top of commit 068fce8 with the swap
 ECO of commit 6f065b3, on this machine's rebuild of the signed-off tile
@@ -48,17 +50,17 @@ up.
 | lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | sign-off bench, both levels |
 | latency at LEVELS = 10 | at most 47 cycles | 44 | sign-off bench |
 | hot tile | one lookup per cycle | 1,000 per 1,000 cycles | sign-off bench |
-| coverage | 90% of lines and branches | tile 99.4% and 96.3% with the tile ring bench, cluster passed (98.2% and 94.3% on the same RTL in its last recorded run) | sign-off coverage check |
+| coverage | 90% of lines and branches | tile 99.4% and 96.3% with the tile ring bench, cluster 98.2% and 94.3% | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100% with the tile ring bench, cluster 100% and 90% | sign-off mutant check |
 | cells, tile | at most 56,000 | 19,084 logic cells (20,237 at synthesis), 29,145 placed with fill, taps and buffers | tile sign-off run |
-| cells, top | at most 30,000 | 40,656 cells in the finish stage with the tree, repair buffers, 2,056 hold pads and 544 scan repeaters, fill and taps left out; run 36 had 39,014 | cluster sign-off run |
+| cells, top | at most 30,000 | 23,097 logic cells (25,294 at synthesis), 40,656 placed with the tree, repair buffers, 2,056 hold pads and 544 scan repeaters (run 36: 39,014) | cluster sign-off run |
 | tile starting utilization | 53% | 52.9% at placement (runs/tile-placement.rst); 57.1% routed | tile sign-off run |
 | SLVT share | at most 32% per level | tile 4.8%, top 7.4% | finish reports |
 | port register spread, top | at most 30 ps on routed parasitics | 33.3 ps at SS, 21.2 ps at FF (552 registers); 28.9 ps at global route | finish stage's report |
 | scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the cluster shift clean (lengths 662 to 1,466) | `make scan-shift-tile`, `make scan-shift-top` |
-| power, sustained workload | | tile 47.1 mW; cluster not reported by run 39's sign-off run at this writing (401.0 mW in run 36) | sign-off power check |
+| power, sustained workload | | tile 47.1 mW; cluster 400.8 mW, of which 377.1 mW are the eight tiles at their own run's 47.1 mW each | sign-off power check |
 | static IR, tile share | at most 0.5% | 0.30% | tile sign-off run |
-| static IR at 1.25 x peak, cluster | at most 3% per rail | not reported by run 39's sign-off run at this writing; `make ir-top` not run on run 39 (run 36: 1.40%, and at most 1.60% at the tile sites) | cluster sign-off IR check; `make ir-top` |
+| static IR at 1.25 x peak, cluster | at most 3% per rail | the top's own grid at its measured power: 1.40% (9.80 mV, sign-off IR check); `make ir-top` at the tile sites not run on run 39 (run 36: at most 1.60%) | cluster sign-off IR check; `make ir-top` |
 
 ## Closed and open
 
@@ -89,11 +91,17 @@ Closed on run 39:
 - The review of the closing plan, CR-1 to CR-5, is in doc/design_review.rst
   with the run or test that closes each.
 
-Open, the first two in `signoff/pending` under keys of the project's own:
+Open, each in `signoff/pending` (the first under the sign-off's key, the
+next two under keys of the project's own):
+
+- Hold at FF, -0.9 ps in both modes at three ring input paths into the ring
+  master's word registers (the status line above). The route moved them from
+  the global route's 10 ps margin, and only a pad can slow them: a wire ECO
+  or a larger margin for port inputs at global route.
 
 - The port registers spread 33.3 ps at SS on run 39's routed parasitics,
   over the specification's 30 ps (28.9 ps at its global route; run 36 read
-  29.0 ps). Sign-off's own port skew check, each register within 50 ps of the mean, had not reported at this writing.
+  29.0 ps). Sign-off's own port skew check passes: 19.6 ps from the mean at SS against 50 ps.
 - Flat timing fails in the functional mode: setup -14.1 ps at SS at
   `gen_port[3].u_port.in_data[20]`, where the flat netlist's mean clock
   arrival counts the tiles' registers too and moves the port budgets'
@@ -115,8 +123,8 @@ Open, the first two in `signoff/pending` under keys of the project's own:
 - Run 39 is not a `make signoff` from a fresh clone with an empty build
   folder, which takes about five and a half hours. The cluster's `--release` run was stopped once its slack check had failed as the sign-off run's did; the tile's passed.
 - `make handoff` was not run on run 39; the hand-off views were last read
-  back on run 36. DRC with two further sampling seeds (2 and 3) was still
-  running on run 39's layout at this writing.
+  back on run 36. Sign-off's DRC passed on 720 of the die's 3,600 windows;
+  the draws with seeds 2 and 3 did not finish in this session.
 - The top's detailed route takes 1 h 49 min on 14 threads with a peak of
   39.8 GB, its first two passes 51 minutes of it; nothing was cut.
 - The router's own DRC check without the guide ring finds 14 markers round
@@ -125,7 +133,7 @@ Open, the first two in `signoff/pending` under keys of the project's own:
   Markers round the keep-out).
 - The M4 spacing markers that sign-off found at (188.09, 156.61) um in the
   second build of release 1.0 could not be read: that build is gone. Run
-  39's own DRC and routing checks had not reported at this writing.
+  39's DRC and routing checks pass.
 - The tile keeps `optimize_mirroring` in its placement and tree stages, as
   signed off; its builds so far are identical. Its setup repair after the
   shift-mode hold repair runs with the scan flops' SE pins still held
