@@ -92,7 +92,9 @@ CI, fresh clone b21aa42   03:36        10 passed, 0 failed, 18 min
   goals pass. Setup is +8.7 ps at SS, the swap ECO's aim of 10 ps not quite
   reached.
 - The cluster's ``--release`` run was stopped after its slack check failed
-  the same way. DRC with two further seeds did not finish in the session.
+  the same way. ``signoff run --only drc --seed 2`` passed on another draw
+  of 720 windows (78 min); the draw with seed 3 did not finish in the
+  session.
 - ``make ir-top``, the figures and ``make handoff`` were not run on this
   build.
 

@@ -123,8 +123,9 @@ next two under keys of the project's own):
 - Run 39 is not a `make signoff` from a fresh clone with an empty build
   folder, which takes about five and a half hours. The cluster's `--release` run was stopped once its slack check had failed as the sign-off run's did; the tile's passed.
 - `make handoff` was not run on run 39; the hand-off views were last read
-  back on run 36. Sign-off's DRC passed on 720 of the die's 3,600 windows;
-  the draws with seeds 2 and 3 did not finish in this session.
+  back on run 36. Sign-off's DRC passed on 720 of the die's 3,600 windows,
+  and again on another 720 with `--seed 2`; the draw with seed 3 did not
+  finish in this session.
 - The top's detailed route takes 1 h 49 min on 14 threads with a peak of
   39.8 GB, its first two passes 51 minutes of it; nothing was cut.
 - The router's own DRC check without the guide ring finds 14 markers round
