@@ -95,6 +95,10 @@ CI, fresh clone b21aa42   03:36        10 passed, 0 failed, 18 min
   the same way. ``signoff run --only drc --seed 2`` passed on another draw
   of 720 windows (78 min); the draw with seed 3 did not finish in the
   session.
+- ``runs/signoff.csv`` was renewed from this build with ``signoff run
+  signoff/lpm_cluster.toml --only size,placement,slack --record`` (cell area
+  5,995.6 um2, setup +8.7 ps, hold -0.9 ps); that run ended SIGNOFF FAIL on
+  the same two hold items.
 - ``make ir-top``, the figures and ``make handoff`` were not run on this
   build.
 

@@ -19,7 +19,9 @@ that the swap ECO cannot slow and that read +0.3 ps in the flow's finish
 stage. Run 36's two misses are closed: `scan_out[29]` has +52.6 ps of output
 setup and the scan inputs' hold is met. The run ended SIGNOFF FAIL with 28
 checks passed, failed: slack and record (runs/signoff.csv still held run 35's
-figures); DRC, LVS, routing, clocks, electrical, IR, power, function and
+figures, and is now renewed from run 39 by `signoff run --only
+size,placement,slack --record`); DRC, LVS, routing, clocks, electrical, IR,
+power, function and
 levels pass (runs/make-signoff.rst, Run 39). The hold miss is now a pending
 row.
 
