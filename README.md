@@ -21,9 +21,8 @@ setup and the scan inputs' hold is met. The run ended SIGNOFF FAIL with 28
 checks passed, failed: slack and record (runs/signoff.csv still held run 35's
 figures, and is now renewed from run 39 by `signoff run --only
 size,placement,slack --record`); DRC, LVS, routing, clocks, electrical, IR,
-power, function and
-levels pass (runs/make-signoff.rst, Run 39). The hold miss is now a pending
-row.
+power, function and levels pass (runs/make-signoff.rst, Run 39). The hold
+miss is now a pending row.
 
 The figures below come from run 39, the top of commit 068fce8 with the swap
 ECO of commit 6f065b3, on this machine's rebuild of the signed-off tile
