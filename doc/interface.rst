@@ -102,7 +102,10 @@ port                               dir  width  clock      description
 
 The top never sends a tile a lookup without a credit, and a tile receives at
 most one lookup per cycle. A tile's ``req_credit`` and ``res_valid`` carry no
-ready.
+ready. While a tile's core reset is held, its ``req_credit`` and ``res_valid``
+have no meaning. The top holds each tile reset low for at least 8 ``ring_clk``
+periods (80 ns). A flit offered in the first cycle of a tile's ring reset is
+dropped, and its sender is in reset in the same cycle.
 
 
 Lookups
@@ -118,7 +121,8 @@ does not depend on ``req<p>_valid``, so the requester may raise, hold or drop
 in any cycle, including the cycle after a transfer. A port that sees
 ``req<p>_ready`` high can transfer in every cycle. Over the four ports the
 cluster sustains at least 3,800 lookups per 1,000 cycles with random tenants
-spread over the tiles.
+spread over the tiles. When the four ports send to four different tiles, the
+cluster takes a lookup on every port in every cycle.
 
 The requester owns its tags. The cluster does not look at them.
 
@@ -155,8 +159,9 @@ condition                                                   latency in cycles
 no other lookup or ring access in the cluster               exactly 14 + 3 x LEVELS
                                                             (44 at LEVELS = 10), equal
                                                             for all eight tiles
-any traffic, the request window not contended               at most 16 + 3 x LEVELS
-                                                            (46 at LEVELS = 10)
+any traffic, the request window not contended (a lookup     at most 16 + 3 x LEVELS
+that transfers in cycle *a* is granted in cycle *a* + 2,    (46 at LEVELS = 10)
+its first arbitration cycle)
 any traffic                                                 at most 144 + 3 x LEVELS
                                                             (174 at LEVELS = 10)
 ==========================================================  ==========================
@@ -385,7 +390,8 @@ Both resets together give the union of both columns, and they may be released
 in either order. A reset pin reaches the logic behind the ports through two
 synchronizer flops and one distribution register. A port can therefore still
 accept in the first 4 edges of its clock after the pin falls, and such
-transfers are lost. From the fifth edge ready is 0.
+transfers are lost. A command completed in those edges is dropped like any
+other in flight. From the fifth edge ready is 0.
 
 The testbench checks these bounds as stated. ``req<p>_ready``,
 ``ring_in_ready`` and ``ring_out_valid`` must be 0 from the fifth edge, and
@@ -396,10 +402,11 @@ side's view of a core release (below), which is derived.
 Core reset and ring commands
 ----------------------------
 
-While the cluster sees the core in reset, every well-formed command is answered
-with status 1 and performs no access. A command whose access is in progress
-when the core reset arrives also gets exactly one response with status 1, and
-the access may or may not have happened.
+The cluster sees the core in reset at most 4 ``ring_clk`` periods after
+``core_rst_n`` falls. While it sees the core in reset, every well-formed
+command is answered with status 1 and performs no access. A command whose
+access is in progress when the core reset arrives also gets exactly one
+response with status 1, and the access may or may not have happened.
 
 * A write leaves the old or the new word, never a mix of the two.
 * A read returns no data flits.

@@ -308,7 +308,7 @@ bits      field
 [32:24]   external bitmap EB
 [40:33]   child base (address in the next level's bank)
 [48:41]   result base (address in the next-hop bank)
-[63:49]   zero
+[63:49]   zero, ignored by the lookup
 ========  ==================================================
 
 A node word holds a small binary trie of *n* = 1 + popcount(SB) trie nodes,
@@ -353,7 +353,7 @@ bits      field
 [47:24]   owner VPC
 [48]      family (1 = IPv6)
 [49]      valid
-[63:50]   zero
+[63:50]   zero, ignored by the lookup
 ========  ==================================================
 
 The lookup hits when valid is 1 and the owner VPC and family equal the
@@ -421,6 +421,7 @@ popcount(``IB[4:0]``) = 0x40 + 3 = 0x43 (10.1.192.0/19).
 Level 1 at address 0x21 holds the /22 as a trie of three nodes (SB = 0x0009,
 IB = 0x04, EB = 0, result base 0x44). Its walk takes bits ``010`` and leaves
 node 2 at slot 4 with ``EB[2]`` clear, so the walk ends and best becomes 0x44.
+Level 1 at 0x20 holds routes below 10.1.64.0/19 that the example leaves out.
 Levels 2 to 9 pass with their reads disabled. The next-hop bank at 0x44 holds
 0x0002_0000_0500_0512 (valid, IPv4, owner 0x000005, next hop 0x000512), so the
 lookup hits with next hop 0x000512.
@@ -622,7 +623,8 @@ master.
 The tiles are identical and carry no number. The master replaces ``dest`` by a
 hop count (tile 0 to 3 becomes 0 to 3, tile 7 to 4 becomes 4 to 7). A node
 claims a command whose hop count is 0 and otherwise decrements it and passes
-the command on. Responses (op 8 and above) pass unchanged, and the master puts
+the command on. A tile's response carries the hop count it claimed, 0, in
+``dest``. Responses (op 8 and above) pass unchanged, and the master puts
 ``dest`` back before it sends a response out. The master carries one command at
 a time, so at most one packet is ever on the internal ring and a node never has
 to merge its own response with traffic passing through.
