@@ -371,12 +371,14 @@ derivation is in *nimba-lpm specification*, section Resets.
 =====================  ==========================================  ==========================================
 effect                 ``core_rst_n`` alone                        ``ring_rst_n`` alone
 =====================  ==========================================  ==========================================
-lookup ports           ``req<p>_ready`` and ``res<p>_valid`` are   unaffected, lookups carry on
-                       0 from the fifth ``core_clk`` edge after
-                       the fall until after the rise
-ring ports             unaffected. Commands are answered with      ``ring_in_ready`` and ``ring_out_valid``
-                       status 1 (see below)                        are 0 from the fifth ``ring_clk`` edge
-                                                                   after the fall until after the rise
+lookup ports           ``req<p>_ready`` is 0 from the fourth       unaffected, lookups carry on
+                       ``core_clk`` edge after the fall and
+                       ``res<p>_valid`` from the fifth, until
+                       after the rise
+ring ports             unaffected. Commands are answered with      ``ring_in_ready`` is 0 from the fourth
+                       status 1 (see below)                        ``ring_clk`` edge after the fall and
+                                                                   ``ring_out_valid`` from the fifth, until
+                                                                   after the rise
 lost                   every lookup whose result has not left      every packet on the rings. Commands in
                        the port, the request windows               flight get no response.
 kept                   every table word                            every table word and the shard map
@@ -388,16 +390,18 @@ after the rise         ``req<p>_ready`` rises within 16            ``ring_in_rea
 
 Both resets together give the union of both columns, and they may be released
 in either order. A reset pin reaches the logic behind the ports through two
-synchronizer flops and one distribution register. A port can therefore still
-accept in the first 4 edges of its clock after the pin falls, and such
-transfers are lost. A command completed in those edges is dropped like any
-other in flight. From the fifth edge ready is 0.
+synchronizer flops and one distribution register, so that logic takes the reset
+at the fourth edge of its clock after the pin falls. The ready registers are
+also cleared from the synchronizer, one edge earlier. A port can therefore
+accept only in the first three edges after the fall, and such transfers are
+lost. A command completed in those edges is dropped like any other in flight.
 
-The testbench checks these bounds as stated. ``req<p>_ready``,
-``ring_in_ready`` and ``ring_out_valid`` must be 0 from the fifth edge, and
-after the release ``req<p>_ready`` must rise within 16 ``core_clk`` cycles and
-``ring_in_ready`` within 8 ``ring_clk`` cycles. It does not time the ring
-side's view of a core release (below), which is derived.
+The testbench checks these bounds as stated. ``req<p>_ready`` and
+``ring_in_ready`` must be 0 from the fourth edge and ``res<p>_valid`` and
+``ring_out_valid`` from the fifth, and after the release ``req<p>_ready`` must
+rise within 16 ``core_clk`` cycles and ``ring_in_ready`` within 8 ``ring_clk``
+cycles. It does not time the ring side's view of a core release (below), which
+is derived.
 
 Core reset and ring commands
 ----------------------------

@@ -152,6 +152,7 @@ module lpm_cluster (
       lpm_req_port u_port (
         .core_clk      (core_clk),
         .core_rst_n    (core_rst_top),
+        .core_rst_early_n (core_rst_sync),
         .scan_enable   (scan_enable),
         .req_valid     (port_valid[g]),
         .req_ipv6      (port_ipv6[g]),
@@ -489,6 +490,7 @@ module lpm_cluster (
   lpm_ring_master u_ring_master (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_top),
+    .ring_rst_early_n (ring_rst_sync),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_top),
     .scan_enable    (scan_enable),

@@ -9,6 +9,9 @@
 module lpm_req_port (
   input          core_clk,
   input          core_rst_n,
+  // the core reset one edge ahead of core_rst_n, so that req_ready is 0 before
+  // the registers behind it take the reset
+  input          core_rst_early_n,
   input          scan_enable,
 
   input          req_valid,
@@ -256,7 +259,7 @@ module lpm_req_port (
   assign room = (occupancy <= 3'd4) | ((occupancy == 3'd5) & !accept);
 
   always @(posedge core_clk) begin
-    if (!core_rst_n)
+    if (!core_rst_n | !core_rst_early_n)
       ready_q <= 1'b0;
     else
       ready_q <= issued | room;

@@ -10,6 +10,9 @@ module lpm_ring_master #(
 ) (
   input         ring_clk,
   input         ring_rst_n,
+  // the ring reset one edge ahead of ring_rst_n, so that ring_in_ready is 0
+  // before the registers behind it take the reset
+  input         ring_rst_early_n,
   input         core_clk,
   input         core_rst_n,
   input         scan_enable,
@@ -198,7 +201,8 @@ module lpm_ring_master #(
 
       case (state)
         RECEIVE: begin
-          in_ready <= !complete;
+          // a response flit still waiting on ring_out holds the next command
+          in_ready <= !complete & ring_free;
           if (complete)
             state <= CHECK;
         end
@@ -275,6 +279,9 @@ module lpm_ring_master #(
           end
         end
       endcase
+
+      if (!ring_rst_early_n)
+        in_ready <= 1'b0;
 
       if (flit_start) begin
         header <= flit_data;
