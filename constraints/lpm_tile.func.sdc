@@ -8,7 +8,10 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls held off
-# scan_enable is low in functional operation, and the shift mode times it
+# scan_enable is low in functional operation. No mode times it: the shift
+# mode holds it at 1, so its nets to the scan flops' SE pins and the clock
+# gates' test enables are timed in neither mode. The chip changes it only
+# while both clocks are stopped (nimba-lpm integration, Scan).
 set_case_analysis 0 [get_ports scan_enable]
 # test_mode is held low by the cluster in functional operation
 set_case_analysis 0 [get_ports test_mode]
