@@ -63,6 +63,11 @@ set hold_pad_setup_cost_ps 40
 # of their hold from the global route to the route (26.2 ps, in the second
 # clean build of commit 75cc132).
 set hold_scan_margin_ps 30
+# Register inputs with a hold path from an input port are padded to this margin.
+# The route took a ring input's hold from +10.2 ps to +0.3 ps (run 39), as the
+# capture clock through the ring's alignment chain came later, and sign-off's
+# extraction took it to -0.9 ps.
+set hold_port_margin_ps 25
 # Repair aims this far inside the 320 ps slew limit: on the routed top, 82 nets
 # that global routing had inside it ended up to 28% over.
 set slew_margin_percent 25

@@ -100,7 +100,7 @@ foreach clock $clock_ports {
 foreach pass {0 1} {
   global_route -start_incremental
   set padded [pad_hold $hold_margin_ps $hold_pad_rounds $hold_pad_buffer $hold_pad_setup_cost_ps hold_pad_$pass \
-    {estimate_parasitics -global_routing} $hold_scan_margin_ps]
+    {estimate_parasitics -global_routing} $hold_scan_margin_ps $hold_port_margin_ps]
   puts "hold pad pass $pass: $padded delay buffers"
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_incremental_$pass.drc
@@ -139,7 +139,7 @@ report_worst_slack -min > $reports/grt_shift_hold.rpt
 foreach pass {0 1} {
   global_route -start_incremental
   set padded [pad_shift_hold $hold_margin_ps $hold_pad_rounds $hold_pad_buffer $hold_pad_setup_cost_ps \
-    $setup_room shift_hold_pad_$pass $hold_scan_margin_ps]
+    $setup_room shift_hold_pad_$pass $hold_scan_margin_ps $hold_port_margin_ps]
   puts "shift hold pad pass $pass: $padded delay buffers"
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_incremental_shift_$pass.drc

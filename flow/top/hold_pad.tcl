@@ -37,16 +37,38 @@ proc scan_step_crosses_clock {iterm} {
 # own cells, as a list of {pin-name hold-slack-ps}. A scan input whose chain
 # step joins two clock nets is held to its own margin, since the route moves
 # such nets' clocks apart; within one clock net the two registers move
-# together. Pin names are gathered before any property is read, since reading
-# one updates the timer and frees the path objects.
-proc hold_pad_endpoints {margin_ps {scan_margin_ps {}}} {
+# together. A data input with a hold path from an input port is held to the
+# port margin, since its capture clock can move on the route while the port's
+# launch does not. Pin names are gathered before any property is read, since
+# reading one updates the timer and frees the path objects.
+proc hold_pad_endpoints {margin_ps {scan_margin_ps {}} {port_margin_ps {}}} {
   if {$scan_margin_ps eq ""} {
     set scan_margin_ps $margin_ps
+  }
+  if {$port_margin_ps eq ""} {
+    set port_margin_ps $margin_ps
   }
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max [expr {max($margin_ps, $scan_margin_ps)}]] {
     lappend ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
+  }
+  set port_ends {}
+  if {$port_margin_ps > $margin_ps} {
+    foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $port_margin_ps] {
+      lappend port_ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
+    }
+  }
+  set from_port {}
+  foreach end $port_ends {
+    lassign $end name slack
+    dict set from_port $name $slack
+  }
+  dict for {name slack} $from_port {
+    if {[lsearch -exact -index 0 $ends $name] < 0} {
+      lappend ends [list $name $slack]
+    }
   }
   set result {}
   foreach end $ends {
@@ -63,7 +85,8 @@ proc hold_pad_endpoints {margin_ps {scan_margin_ps {}}} {
     if {$terminal ni {D SI SE}} {
       continue
     }
-    if {$slack >= $margin_ps && !($terminal eq "SI" && $slack < $scan_margin_ps && [scan_step_crosses_clock $db_pin])} {
+    if {$slack >= $margin_ps && !($terminal eq "SI" && $slack < $scan_margin_ps && [scan_step_crosses_clock $db_pin])
+        && !($terminal eq "D" && [dict exists $from_port $name])} {
       continue
     }
     lappend result [list $name $slack]
@@ -92,14 +115,14 @@ proc insert_pad {iterm master name} {
 # parasitics again with the given command; the wire ECO on the routed top
 # gives none, since it times on extracted parasitics.
 proc pad_hold {margin_ps rounds buffer_cell setup_cost_ps {prefix hold_pad} {estimate {estimate_parasitics -global_routing}} \
-    {scan_margin_ps {}}} {
+    {scan_margin_ps {}} {port_margin_ps {}}} {
   set master [[ord::get_db] findMaster $buffer_cell]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     if {[llength $estimate]} {
       {*}$estimate
     }
-    set ends [hold_pad_endpoints $margin_ps $scan_margin_ps]
+    set ends [hold_pad_endpoints $margin_ps $scan_margin_ps $port_margin_ps]
     # setup slack of every endpoint first, so that the timer updates once
     set chosen {}
     set skipped 0
@@ -146,12 +169,13 @@ proc functional_setup_slacks {} {
 # room for each buffer comes from the functional mode, read beforehand, since a
 # register input that the shift mode pads may be on a one-cycle path; an input
 # with no functional path (a scan input) has room.
-proc pad_shift_hold {margin_ps rounds buffer_cell setup_cost_ps setup_room {prefix shift_hold_pad} {scan_margin_ps {}}} {
+proc pad_shift_hold {margin_ps rounds buffer_cell setup_cost_ps setup_room {prefix shift_hold_pad} {scan_margin_ps {}} \
+    {port_margin_ps {}}} {
   set master [[ord::get_db] findMaster $buffer_cell]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -global_routing
-    set ends [hold_pad_endpoints $margin_ps $scan_margin_ps]
+    set ends [hold_pad_endpoints $margin_ps $scan_margin_ps $port_margin_ps]
     set chosen {}
     set skipped 0
     foreach end $ends {
