@@ -17,8 +17,10 @@ module lpm_cluster_tb;
   localparam int RING_TIMEOUT = 400;
   localparam int LOST_HOLD = 400;
 
-  // Ports and ring_in may still accept in the first edges after their reset pin falls,
-  // because the pin passes a two-flop synchronizer and a distribution register first.
+  // Edges count from the first one after a reset pin falls. The pin passes a two-flop
+  // synchronizer and a distribution register first, so a ready may still be 1 at edges 1 to 3
+  // and a valid at edges 1 to 4.
+  localparam int READY_GRACE = 3;
   localparam int CORE_GRACE = 4;
   localparam int RING_GRACE = 4;
   localparam int READY_BOUND = 16;
@@ -243,6 +245,7 @@ module lpm_cluster_tb;
   longint      port_accepts [PORTS];
   int          port_last_latency [PORTS];
   bit          port_ready_seen [PORTS];
+  bit          port_fourth_offer [PORTS];
   int          list_generation = 0;
 
   logic [1:0]  tag_state  [PORTS][MAX_TAGS];
@@ -284,6 +287,7 @@ module lpm_cluster_tb;
       port_accepts[p] = 0;
       port_last_latency[p] = 0;
       port_ready_seen[p] = 1'b0;
+      port_fourth_offer[p] = 1'b0;
       for (int t = 0; t < MAX_TAGS; t++) begin
         tag_state[p][t] = 2'd0;
         tag_key[p][t] = 0;
@@ -352,7 +356,7 @@ module lpm_cluster_tb;
 
     tag = int'(port_held_tag[p]);
     key = port_held_key[p];
-    if (core_rst_n !== 1'b1 && core_low_edges > CORE_GRACE)
+    if (core_rst_n !== 1'b1 && core_low_edges > READY_GRACE)
       fail($sformatf("port %0d accepted a request %0d edges into core reset", p, core_low_edges));
     if (tag_state[p][tag] != 2'd0)
       fail($sformatf("port %0d reused tag %0d", p, tag));
@@ -461,13 +465,16 @@ module lpm_cluster_tb;
       if (res_valid[p] === 1'b1 && (core_rst_n === 1'b1 || core_low_edges > CORE_GRACE))
         check_result(p, res_tag[p], res_status[p], res_nexthop[p]);
       else if (outputs_armed && res_valid[p] !== 1'b0 && res_valid[p] !== 1'b1) fail($sformatf("res%0d_valid is unknown", p));
+      if (res_valid[p] === 1'b1 && core_rst_n !== 1'b1 && core_low_edges > CORE_GRACE)
+        fail($sformatf("res%0d_valid is 1 %0d edges into core reset", p, core_low_edges));
 
       if (outputs_armed && req_ready[p] !== 1'b0 && req_ready[p] !== 1'b1) fail($sformatf("req%0d_ready is unknown", p));
       if (req_ready[p] === 1'b1) begin
         port_ready_seen[p] = 1'b1;
-        if (core_rst_n !== 1'b1 && core_low_edges > CORE_GRACE)
+        if (core_rst_n !== 1'b1 && core_low_edges > READY_GRACE)
           fail($sformatf("req%0d_ready is 1 %0d edges into core reset", p, core_low_edges));
       end
+      if (core_rst_n !== 1'b1 && core_low_edges == READY_GRACE + 1) port_fourth_offer[p] = (req_valid[p] === 1'b1);
       if (req_valid[p] === 1'b1 && req_ready[p] === 1'b1) accept_request(p);
 
       choose_request(p);
@@ -545,6 +552,11 @@ module lpm_cluster_tb;
   int            rx_epoch = 0;
   bit            rx_prev_stalled = 1'b0;
   logic [33:0]   rx_prev_flit = 34'h0;
+  longint        rx_last_waits = 0;
+  bit            command_open = 1'b0;
+  int            responses_due = 0;
+  bit            ring_ready_risen = 1'b0;
+  bit            ring_fourth_offer = 1'b0;
   int            ring_low_edges = 0;
   bit            ring_was_low = 1'b1;
   int            ring_epoch = 0;
@@ -844,6 +856,7 @@ module lpm_cluster_tb;
       fail("ring_out changed a header that was not accepted");
     rx_prev_stalled = (ring_out_valid === 1'b1 && !ring_out_ready);
     rx_prev_flit = {ring_out_first, ring_out_last, ring_out_data};
+    if (!pin_low && ring_out_valid === 1'b1 && ring_out_last === 1'b1 && !ring_out_ready) rx_last_waits++;
 
     if (ring_out_valid === 1'b1 && ring_out_ready && !(pin_low && ring_low_edges <= RING_GRACE)) begin
       rx_received++;
@@ -867,11 +880,30 @@ module lpm_cluster_tb;
       end
     end
 
+    // one command at a time, from its last flit on ring_in to the last flit of its response
+    if (pin_low) begin
+      command_open = 1'b0;
+      responses_due = 0;
+      ring_ready_risen = 1'b0;
+    end else begin
+      if (responses_due > 0 && ring_in_ready === 1'b1)
+        fail("ring_in_ready is 1 while the response to the last command has not left ring_out");
+      if (responses_due == 0 && ring_ready_risen && ring_in_ready !== 1'b1)
+        fail("ring_in_ready is 0 while the cluster waits for a command");
+      if (ring_in_ready === 1'b1) ring_ready_risen = 1'b1;
+      if (ring_out_valid === 1'b1 && ring_out_ready && ring_out_last === 1'b1 && responses_due > 0) responses_due--;
+      if (ring_in_valid && ring_in_ready === 1'b1 && (ring_in_first || command_open)) begin
+        command_open = !ring_in_last;
+        if (ring_in_last) responses_due++;
+      end
+    end
+
     // ring_in
     if (ring_in_ready === 1'b1) ring_ready_seen = 1'b1;
     if (outputs_armed && ring_in_ready !== 1'b0 && ring_in_ready !== 1'b1) fail("ring_in_ready is unknown");
-    if (pin_low && ring_low_edges > RING_GRACE && ring_in_ready === 1'b1)
+    if (pin_low && ring_low_edges > READY_GRACE && ring_in_ready === 1'b1)
       fail($sformatf("ring_in_ready is 1 %0d edges into ring reset", ring_low_edges));
+    if (pin_low && ring_low_edges == READY_GRACE + 1) ring_fourth_offer = ring_in_valid;
     if (ring_in_valid && ring_in_ready === 1'b1) begin
       int          id;
       logic [35:0] flit;
@@ -1620,9 +1652,48 @@ module lpm_cluster_tb;
     ring_bound = 0;
   endtask
 
+  // A node read whose last response flit waits on ring_out, with a shard map read offered
+  // behind it from the cycle after the read's header
+  task automatic stall_response_tail(int stall);
+    int     read_id;
+    int     map_id;
+    longint waits;
+    longint start;
+    longint tail_cycle;
+    wait_ring_idle();
+    waits = rx_last_waits;
+    rx_limit = rx_received + 2;
+    packet_build.delete();
+    packet_build.push_back({4'b0011, 32'h2020_0001});
+    read_id = queue_packet(packet_build);
+    packet_build.delete();
+    packet_build.push_back({4'b0011, 32'h2800_C802});
+    map_id = queue_packet(packet_build);
+
+    start = ring_cycle;
+    while (rx_last_waits - waits < stall && ring_cycle - start < RING_TIMEOUT) @(ring_tick);
+    rx_limit = -1;
+    wait_command(read_id);
+    wait_command(map_id);
+
+    if (rx_last_waits - waits < stall)
+      fail($sformatf("last flit of the read response waited %0d ring cycles on ring_out, expected %0d", rx_last_waits - waits, stall));
+    if (!commands[read_id].answered || !commands[map_id].answered) begin
+      fail("read or shard map read behind a stalled response got no response");
+      return;
+    end
+    tail_cycle = commands[read_id].sent_ring_cycle + commands[read_id].latency;
+    if (commands[map_id].sent_ring_cycle != tail_cycle + 1)
+      fail($sformatf("shard map read taken in ring cycle %0d, expected %0d, the cycle after the read response's last flit",
+                     commands[map_id].sent_ring_cycle, tail_cycle + 1));
+    $display("read response tail held %0d ring cycles, next command taken %0d cycles after it",
+             rx_last_waits - waits, commands[map_id].sent_ring_cycle - tail_cycle);
+  endtask
+
   task automatic run_shard();
     load_case("shard");
     read_lookups("tests/cases/shard/lookups_after.hex", 1'b1);
+    stall_response_tail(20);
     rx_stall_percent = 20;
 
     for (int p = 0; p < PORTS; p++) begin
@@ -1674,6 +1745,24 @@ module lpm_cluster_tb;
     write_and_check(tile, bank, index);
   endtask
 
+  // A bucket write offered in every cycle across the fall of ring_rst_n, with lead flits taken before it
+  task automatic ring_reset_into_write(int tile, int index, int lead);
+    longint target;
+    longint start;
+    longint at_fall;
+    target = tx_accepted + lead;
+    start = ring_cycle;
+    void'(ring_write(tile, 0, index, scratch_data(0)));
+    while (tx_accepted < target && ring_cycle - start < RING_TIMEOUT) @(ring_tick);
+    ring_fourth_offer = 1'b0;
+    at_fall = tx_accepted;
+    ring_reset_then_read(tile, 0, index);
+    if (!ring_fourth_offer) fail($sformatf("no ring_in flit offered at the fourth ring_clk edge of the reset (lead %0d)", lead));
+    $display("ring reset into a bucket write after %0d flits: %0d more taken in the reset", lead, tx_accepted - at_fall);
+    wait_ring_idle();
+    write_and_check(tile, 0, index);
+  endtask
+
   task automatic cut_read_response(int tile, int bank, int index, int flits_before);
     int id;
     longint start;
@@ -1714,6 +1803,7 @@ module lpm_cluster_tb;
     index = scratch_index(tile, 0, 0);
     write_and_check(tile, 0, index);
     for (int flits = 0; flits <= 5; flits++) cut_write(tile, 0, index, flits, -1);
+    for (int lead = 0; lead < 2; lead++) ring_reset_into_write(tile, index, lead);
 
     // the same write on its way round the internal ring, to the last tile before the master
     tile = scratch_tile(4, 0);
@@ -1730,6 +1820,57 @@ module lpm_cluster_tb;
     write_and_check(tile, 1, index);
     for (int flits = 0; flits < 5; flits++) cut_read_response(tile, 1, index, flits);
     drain_lookups();
+  endtask
+
+  // keys whose shard entry holds its reset value, so that a core reset leaves their tile
+  function automatic void keys_past_reset(int p);
+    port_keys[p].delete();
+    for (int k = 0; k < key_count; k++) begin
+      logic [7:0] entry;
+      entry = fold(key_vpc[k]);
+      if (key_has_old[k] && case_shard[entry] == entry[2:0]) port_keys[p].push_back(k);
+    end
+  endfunction
+
+  // Every port offers a new lookup in every cycle, with room in its window, while core_rst_n falls
+  task automatic core_reset_under_requests();
+    longint accepts [PORTS];
+    longint start;
+    bit     waiting;
+    drain_lookups();
+    for (int p = 0; p < PORTS; p++) begin
+      keys_past_reset(p);
+      if (port_keys[p].size() == 0) begin
+        fail("no lookup vector keeps its tile through a core reset");
+        return;
+      end
+      accepts[p] = port_accepts[p];
+      set_traffic(p, 100, 1'b0);
+    end
+
+    // the pin falls just after an edge in which every port transferred
+    start = core_cycle;
+    do begin
+      @(core_tick);
+      waiting = 1'b0;
+      for (int p = 0; p < PORTS; p++) if (port_accepts[p] == accepts[p]) waiting = 1'b1;
+    end while (waiting && core_cycle - start < 100);
+    if (waiting) fail("ports took no lookup before the core reset");
+    #(0.3 * core_period);
+    for (int p = 0; p < PORTS; p++) begin
+      port_fourth_offer[p] = 1'b0;
+      accepts[p] = port_accepts[p];
+    end
+    core_reset_fall();
+    #(reset_ns);
+    core_reset_rise();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!port_fourth_offer[p]) fail($sformatf("port %0d offered no lookup at the fourth core_clk edge of the reset", p));
+      $display("core reset under full ports: port %0d took %0d lookups in the reset", p, port_accepts[p] - accepts[p]);
+    end
+
+    wait_cycles(100);
+    restore_shard_map();
   endtask
 
   task automatic run_core_reset();
@@ -1773,6 +1914,8 @@ module lpm_cluster_tb;
       write_and_check(tile, 3, index);
     end
 
+    core_reset_under_requests();
+    background_lookups(80);
     wait_cycles(300);
     write_and_check(5, NEXTHOP_BANK, scratch_index(5, NEXTHOP_BANK, 0));
     drain_lookups();
