@@ -16,7 +16,10 @@ flow/top/check_floorplan        a tile moved and mirrored, a flop and an M5 wire
 flow stage checks               an unknown port in the SDC, ``res_*`` output delays        each stage stopped with exit 1
                                 removed, an SRAM off grid, a VDD pin cut, a cell outside
                                 the rows
-scripts/ir_sites.py             8,000 lookups per 1,000 cycles at activity 1.0             3.63 to 4.06% at every site, exit 1
+scripts/ir_sites.py             8,000 lookups per 1,000 cycles at activity 1.0, when the   3.63 to 4.06% at every site, exit 1
+                                script still estimated the power (up to run 39)
+scripts/ir_sites.tcl            the tile's sign-off instance power with one flop's row     exit 1, the flop named
+                                removed (run 40's tile)
 scripts/flat_timing.tcl         missing netlists and parasitics, in all four mode and      exit 1
                                 corner combinations
 scripts/flat_crossings.py       a synchroniser entry whose first stage is not in the       exit 1, the name given; no SDC written

@@ -123,6 +123,38 @@ report_checks -path_delay min -through $boundary -group_path_count 10 -endpoint_
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 
+# scan_enable reach
+# No mode times scan_enable, so the chip's settle time between shift and capture
+# comes from its slowest arrival at a scan flop or clock gate, measured here with
+# the case analysis lifted and the pin launched at time 0.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_enable]
+  set_input_delay 0 -clock core_clk [get_ports scan_enable]
+  set reach_report $out/flat_scan_enable_$corner.rpt
+  report_checks -from [get_ports scan_enable] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -format end -digits 1 > $reach_report
+  set reach -1
+  set reach_pin ""
+  set endpoints 0
+  set handle [open $reach_report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+(?:\(\S+\)\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\([A-Z]+\)$} [string trim $line] -> pin required arrival slack]} {
+      incr endpoints
+      if {$arrival > $reach} {
+        set reach $arrival
+        set reach_pin $pin
+      }
+    }
+  }
+  close $handle
+  if {$endpoints == 0} {
+    puts "FAIL flat_timing $mode $corner: no scan_enable endpoint in $reach_report"
+    incr failed
+  } else {
+    puts [format "scan_enable reach %s: %.1f ps at %s, %d endpoints" $corner $reach $reach_pin $endpoints]
+  }
+}
+
 # Every driver must have extracted parasitics, or the run times ideal wires.
 if {$unannotated != 0} {
   incr failed

@@ -27,28 +27,32 @@ def fail(message):
     sys.exit(1)
 
 
-def lookups_per_cycle(args):
-    if args.lookups_per_kcycle is not None:
-        return args.lookups_per_kcycle / 1000.0, "given on the command line"
-    path = Path(args.bench_report)
+# The peak is the sustained workload's power as sign-off's power check measures
+# it, instance by instance, on the level's final netlist with its parasitics.
+def instance_power_mw(path):
     if not path.is_file():
-        fail(f"no bench report at {path} and no --lookups-per-kcycle")
-    try:
-        figures = json.loads(path.read_text()).get("figures", {})
-    except json.JSONDecodeError as error:
-        fail(f"{path} is not a bench report ({error})")
-    if "bench_lookups_per_kcycle" not in figures:
-        fail(f"{path} has no bench_lookups_per_kcycle")
-    return figures["bench_lookups_per_kcycle"] / 1000.0, str(path)
+        fail(f"no instance power at {path}; run the level's sign-off power check first")
+    total = 0.0
+    with open(path) as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        header = next(reader, [])
+        if "instance" not in header or "total_w" not in header:
+            fail(f"{path} has no instance and total_w columns")
+        column = header.index("total_w")
+        for fields in reader:
+            try:
+                total += float(fields[column])
+            except (IndexError, ValueError):
+                fail(f"{path}: no power in '{chr(9).join(fields)}'")
+    return 1000.0 * total
 
 
-def run_level(level, database, sdc, out, read_rate, activity, tile_mw, threads, log):
+def run_level(level, database, sdc, out, power, tile_mw, threads, log):
     if not Path(database).is_file():
         fail(f"no {level} database at {database}")
     environment = dict(os.environ,
                        IR_LEVEL=level, IR_DB=str(database), IR_SDC=str(sdc), IR_OUT=str(out),
-                       IR_SUPPLY=str(SUPPLY_V), IR_ACTIVITY=str(activity),
-                       IR_READ_RATE=str(read_rate), IR_TILE_MW=str(tile_mw))
+                       IR_SUPPLY=str(SUPPLY_V), IR_POWER=str(power), IR_TILE_MW=str(tile_mw))
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads),
                str(ROOT / "scripts" / "ir_sites.tcl")]
@@ -251,9 +255,8 @@ def main():
     parser.add_argument("--tile-db", default="build/lpm_tile/final.odb")
     parser.add_argument("--top-db", default="build/lpm_cluster/final.odb")
     parser.add_argument("--bumps", default="flow/bumps/lpm_cluster.bumps.csv")
-    parser.add_argument("--bench-report", default="build/signoff/lpm_cluster/report.json")
-    parser.add_argument("--lookups-per-kcycle", type=float)
-    parser.add_argument("--activity", type=float, default=0.2)
+    parser.add_argument("--tile-power", default="build/signoff/lpm_tile/power/instances.tsv")
+    parser.add_argument("--top-power", default="build/signoff/lpm_cluster/power/instances.tsv")
     parser.add_argument("--out", default="build/lpm_cluster/ir")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--reuse", action="store_true",
@@ -267,19 +270,20 @@ def main():
             stale.unlink()
     die, pad, bumps = read_bumps(ROOT / args.bumps)
 
-    # Lookups spread evenly over the tiles, and every lookup reads both
-    # bucket banks, every level and the next-hop bank.
-    lookups, source = lookups_per_cycle(args)
-    read_rate = lookups / TILES
-
+    tile_power_path = ROOT / args.tile_power
+    top_power_path = ROOT / args.top_power
+    measured_tile_mw = instance_power_mw(tile_power_path)
+    measured_top_mw = instance_power_mw(top_power_path)
     if not args.reuse:
         run_level("tile", ROOT / args.tile_db, ROOT / "constraints/lpm_tile.func.sdc", out,
-                  read_rate, args.activity, 0.0, args.threads, out / "tile.log")
+                  tile_power_path, 0.0, args.threads, out / "tile.log")
     tile_power, tile_worst = read_level("tile", out)
     tile_mw = tile_power["logic_mw"] + tile_power["sram_mw"]
+    if abs(tile_mw - measured_tile_mw) > 0.001 * measured_tile_mw:
+        fail(f"the tile's grid carries {tile_mw:.3f} mW, its sign-off power {measured_tile_mw:.3f} mW")
     if not args.reuse:
         run_level("top", ROOT / args.top_db, ROOT / "constraints/lpm_cluster.func.sdc", out,
-                  read_rate, args.activity, tile_mw, args.threads, out / "top.log")
+                  top_power_path, tile_mw, args.threads, out / "top.log")
     top_power, _ = read_level("top", out)
     if top_power["macros"] != TILES:
         fail(f"{int(top_power['macros'])} tile instances in the top, expected {TILES}")
@@ -321,11 +325,11 @@ def main():
 
     total_mw = top_power["logic_mw"] + TILES * tile_mw
     lines = [
-        f"lookups per cycle      {lookups:.3f} ({source}), {read_rate:.3f} per tile",
-        f"tile power             {tile_mw:.1f} mW: logic {tile_power['logic_mw']:.1f} (estimate, activity {args.activity}), "
-        f"SRAM {tile_power['sram_mw']:.1f} (estimate, 3 and 5 mW a read)",
-        f"top logic power        {top_power['logic_mw']:.1f} mW (estimate, activity {args.activity})",
-        f"cluster peak power     {total_mw:.1f} mW (estimate)",
+        f"tile power             {tile_mw:.1f} mW: logic {tile_power['logic_mw']:.1f}, SRAM {tile_power['sram_mw']:.1f} "
+        f"({args.tile_power})",
+        f"top logic power        {top_power['logic_mw']:.1f} mW ({args.top_power}, "
+        f"{measured_top_mw:.1f} mW with its tiles there)",
+        f"cluster peak power     {total_mw:.1f} mW, the sustained workload's",
         f"supply                 {SUPPLY_V} V, limit {LIMIT_PCT}% per rail at {PEAK_SCALE} times peak",
         "",
         f"{'site':8} {'VDD top':>8} {'tile':>6} {'x1.25':>7} {'':5} {'VSS top':>8} {'tile':>6} {'x1.25':>7}",

@@ -3,14 +3,11 @@
 set level $::env(IR_LEVEL)
 set out $::env(IR_OUT)
 set supply $::env(IR_SUPPLY)
-set activity $::env(IR_ACTIVITY)
-set read_rate $::env(IR_READ_RATE)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set liberty_dir $platform_dir/lib/NLDM
 
-# Only the standard cells get Liberty views here. The SRAMs' views carry
-# placeholder power and the tile's timing model carries none, so both are given
-# their power below and left out of the power calculation.
+# Only the standard cells get Liberty views here. Every instance, SRAMs and
+# tiles too, is given its power below.
 foreach vt {LVT RVT SLVT} {
   foreach group {SIMPLE INVBUF AO OA SEQ} {
     foreach lib [glob $liberty_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*] {
@@ -28,40 +25,50 @@ estimate_parasitics -placement
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
-# logic power
-# No gate-level activity of the workload exists before routing, so every
-# non-clock net toggles at the default rate given by the caller.
-set_power_activity -global -activity $activity
-set_power_activity -input -activity $activity
-tee -quiet -file $out/${level}_power.rpt "report_power"
-set handle [open $out/${level}_power.rpt]
-set text [read $handle]
-close $handle
-if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> logic_w]} {
-  puts "ERROR: no total in report_power"
-  exit 1
+# Every instance takes its power from sign-off's measurement of the sustained
+# workload, and each tile in the top its own level's total.
+set handle [open $::env(IR_POWER)]
+set header [split [gets $handle] "\t"]
+set name_column [lsearch -exact $header instance]
+set power_column [lsearch -exact $header total_w]
+set measured {}
+while {[gets $handle line] >= 0} {
+  set fields [split $line "\t"]
+  dict set measured [lindex $fields $name_column] [lindex $fields $power_column]
 }
-set logic_mw [expr {1000.0 * $logic_w}]
+close $handle
 
-# macro power
+set logic_mw 0.0
 set sram_mw 0.0
 set tile_mw 0.0
 set macros 0
+set missing {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  switch -glob $master {
-    fakeram_256x64 { set power [expr {3.0 * $read_rate}] }
-    fakeram_256x128 { set power [expr {5.0 * $read_rate}] }
-    lpm_tile { set power $::env(IR_TILE_MW) }
-    default { continue }
+  set master [$inst getMaster]
+  set name [string map {\\ ""} [$inst getName]]
+  if {[$master getName] eq "lpm_tile"} {
+    set power $::env(IR_TILE_MW)
+    set tile_mw [expr {$tile_mw + $power}]
+    incr macros
+  } elseif {[dict exists $measured $name]} {
+    set power [expr {1000.0 * [dict get $measured $name]}]
+    if {[$master isBlock]} {
+      set sram_mw [expr {$sram_mw + $power}]
+      incr macros
+    } else {
+      set logic_mw [expr {$logic_mw + $power}]
+    }
+  } elseif {[llength [get_lib_cells -quiet [$master getName]]]} {
+    lappend missing $name
+    continue
+  } else {
+    continue
   }
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power / 1000.0}]
-  if {$master eq "lpm_tile"} {
-    set tile_mw [expr {$tile_mw + $power}]
-  } else {
-    set sram_mw [expr {$sram_mw + $power}]
-  }
-  incr macros
+}
+if {[llength $missing]} {
+  puts "ERROR: [llength $missing] instances without a measured power, such as [lrange $missing 0 4]"
+  exit 1
 }
 set handle [open $out/${level}_boxes.txt w]
 foreach inst [$block getInsts] {

@@ -157,11 +157,12 @@ bumps-top: $(TILE_LEF)
 # Static IR at the eight tile sites, on the routed levels unless told otherwise
 IR_TILE_DB ?= $(BUILD)/lpm_tile/final.odb
 IR_TOP_DB ?= $(TOP)/final.odb
-BENCH_REPORT ?= $(BUILD)/signoff/lpm_cluster/report.json
+IR_TILE_POWER ?= $(BUILD)/signoff/lpm_tile/power/instances.tsv
+IR_TOP_POWER ?= $(BUILD)/signoff/lpm_cluster/power/instances.tsv
 
 ir-top:
 	$(PIN) $(NICE) python3 scripts/ir_sites.py --tile-db $(IR_TILE_DB) --top-db $(IR_TOP_DB) \
-	  --bench-report $(BENCH_REPORT) --out $(TOP)/ir --threads $(THREADS)
+	  --tile-power $(IR_TILE_POWER) --top-power $(IR_TOP_POWER) --out $(TOP)/ir --threads $(THREADS)
 
 # Flat timing in sta, both modes at both corners
 TOP_NETLIST ?= $(TOP)/final.v
@@ -188,6 +189,7 @@ flat-timing-top:
 	      > $(TOP)/reports/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
 	    grep -h "flat_timing" $(TOP)/reports/flat_$${mode}_$${corner}.log \
 	      || { echo "FAIL flat_timing $$mode $$corner: no result"; status=1; }; \
+	    grep -h "^scan_enable reach" $(TOP)/reports/flat_$${mode}_$${corner}.log || true; \
 	  done; \
 	done; \
 	exit $$status
