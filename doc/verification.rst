@@ -104,7 +104,12 @@ every run.
   ``index`` and ``seq`` as the interface gives them and the expected status,
   within 200 ``ring_clk`` cycles.
 * No port transfers while the logic behind it is in reset, by the bounds in the
-  interface's reset table.
+  interface's reset table: ``req<p>_ready`` and ``ring_in_ready`` are 0 from
+  the fourth edge after a reset pin falls, ``res<p>_valid`` and
+  ``ring_out_valid`` from the fifth.
+* The cluster takes one ring command at a time. ``ring_in_ready`` must be 0
+  from the cycle after a command's last flit until its response's last flit
+  has left ``ring_out``, and 1 while no response is owed.
 * A watchdog ends a run that stops making progress. The last line of a passing
   run is ``BENCH PASS``.
 
@@ -148,7 +153,10 @@ run                drives and checks
 ``shard``          shard map moves with lookups in flight, the old and new
                    tile holding different next hops. Lookups accepted after the
                    response go to the new tile. Also shard map read-back and
-                   bad shard map commands.
+                   bad shard map commands, and a node read whose last response
+                   flit waits 20 cycles on ``ring_out_ready`` with a shard map
+                   read offered behind it, which must be taken in the cycle
+                   after that flit leaves.
 ``hot``            all four ports on one tile with ring writes to that tile.
                    Every write completes, the tile keeps one lookup per cycle
                    less one per forced slot, and a directed sequence makes two
@@ -158,11 +166,16 @@ run                drives and checks
                    of packets on the internal ring, and ending at a packet
                    boundary. Lookups carry on throughout. Afterwards a command
                    in the first cycle, a write and an exact read-back, and
-                   every kind of bad command (status 2).
+                   every kind of bad command (status 2). The reset also falls
+                   while a five-flit write is offered in every cycle, and
+                   ``ring_in_ready`` must be 0 at the fourth edge.
 ``core_reset``     core reset alone at the minimum length in mid-traffic. Ports
                    go quiet, commands during the reset get status 1, and after
                    the release a lookup from the first cycle returns the right
                    result from the kept tables under the default shard map.
+                   The reset also falls while all four ports offer a lookup in
+                   every cycle, and no ``req<p>_ready`` may be 1 at the fourth
+                   edge.
 ``reset_both``     both resets together at the minimum length from random
                    traffic, released in either order, then full function
 ``reset_xfer``     core reset, ring reset and both, at the minimum length,
