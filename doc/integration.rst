@@ -284,6 +284,17 @@ every flop. ``test_mode`` bypasses the reset synchronizers. In functional
 operation both are 0. The repository constrains only these two modes, and
 capture timing and the test patterns are outside it.
 
+No mode times ``scan_enable`` itself, at either level. The functional mode
+holds it at 0 and the shift mode at 1 by case analysis, so its nets to every
+scan flop's SE pin and every clock gate's test enable are left out of both.
+The chip must therefore change ``scan_enable`` only while both clocks are
+stopped, and start them again only after it has settled at every pin. Flat
+timing's shift runs measure that settling time with the case analysis lifted
+(``make flat-timing-top`` prints ``scan_enable reach``). Inside one tile alone
+it is 1.84 ns at SS, to ``g_level[7].u_level.node_exit_sum[35]`` (run 40's
+tile, identical to release 1.0's); the cluster's figure adds the top's
+distribution to the tiles and has not been measured on a routed top yet.
+
 Scan heads and tails
 --------------------
 
