@@ -43,6 +43,57 @@ between run 37 and the second build. The tile's own placement and tree
 stages still call ``optimize_mirroring``; the tile is kept as signed off, and
 its three builds so far are identical.
 
+Run 40
+------
+
+Run 40 is the top rebuilt on the RTL of commit ce9143d (the ring master's
+ready against the response tail and both ports' ready cleared one edge ahead
+of the reset) with the global route's port-input hold margin of commit
+7170612, on a replaced machine whose 15 cores run at 2.0 GHz. The build
+folder was empty, and the tile and the top were built as ``make tile`` and
+``make top`` build them, at ``THREADS=14 ROUTE_THREADS=14``, in the
+repository's own checkout. It is not a ``make signoff`` from a fresh clone.
+
+========================  ===========  =====================================================
+step                      ended (UTC)  result
+========================  ===========  =====================================================
+tile, RTL to GDS, views   17:56        LEF and timing views byte-identical to release 1.0's
+                                       (``3054f2947aeb``, fast ``af1511c2821c``, slow
+                                       ``aadceafab1d1``, typical ``ea41b85e2b5d``); route
+                                       stage hash ``78ebdac8ceb9`` as in the second build
+                                       of 75cc132
+tile ``signoff run``      18:27        SIGNOFF PASS, 29 passed: setup +14.2 ps, hold
+                                       +10.6 ps, power 47.1 mW
+top synthesis             16:44        46 s; ``signoff run --early`` on it: 4 passed
+top placement, tree       18:48
+top global route          19:14        no overflow, setup -113.3 ps at SS
+                                       (``u_req_xbar.credit_count[7]``), hold +10.2 ps at
+                                       FF, shift-mode hold +5.7 ps at ``u_tile0/scan_in[6]``;
+                                       2,071 functional and 26 shift hold pads; port
+                                       registers 36.4 ps at SS, 23.3 ps at FF
+scan shift tile, reset-x  19:25        SCAN SHIFT PASS (8 chains), RESET X PASS (RTL and
+                                       both synthesized netlists)
+top detailed route        running      first pass 52 min (run 39: 20 min), 16,136 markers
+                                       after it, peak 36.9 GB so far
+========================  ===========  =====================================================
+
+- The cluster's function check on the changed RTL (``signoff run
+  signoff/lpm_cluster.toml --only lock,design,bench,mutants,coverage``):
+  16 of 16 bench items, 98.2% of lines and 94.4% of branches, 100% of 30
+  mutants and 90% of 20 in control, the same two control survivors as before
+  (level 0's reset term of ``node_valid``, the ring input buffer's second
+  entry).
+- The tile's placement stage gives another result when the build folder has
+  another path: run once more in a scratch folder on the same floorplan, with
+  the old and the new constraint file alike, it mirrored 5,119 cells where
+  ``build/lpm_tile`` mirrored 5,120. Inside ``build/lpm_tile`` the comment
+  added to its constraint file changed nothing, as the identical views show.
+- The port registers spread 36.4 ps at the global route, against run 39's
+  28.9 ps there: the earliest ``gen_port[1].u_port.in_data[29]`` at 808.2 ps,
+  the latest ``gen_port[3].u_port.in_data[35]`` at 844.7 ps, the mean 820.1 ps.
+- The detailed route, the swap ECO, the finish stage and every sign-off step
+  of the top were not complete when this record was written.
+
 Run 39
 ------
 

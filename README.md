@@ -11,28 +11,39 @@ are written over a 100 MHz control ring. The design is in ASAP7 at 1.0 GHz
 (SS, 0.63 V, 100 C).
 
 **The design is not signed off.** The tile is: SIGNOFF PASS with 29 checks,
-and with the release bars too. The cluster is not: its `signoff run` on run
-39 failed slack on hold at FF, -0.9 ps in both modes at three endpoints, the
-worst from the ring input `ring_in_data[4]` into the ring master's word
-register `u_ring_master.gen_word[2].word[4]`, a path of RVT cells only
-that the swap ECO cannot slow and that read +0.3 ps in the flow's finish
-stage. Run 36's two misses are closed: `scan_out[29]` has +52.6 ps of output
-setup and the scan inputs' hold is met. The run ended SIGNOFF FAIL with 28
-checks passed, failed: slack and record (runs/signoff.csv still held run 35's
-figures, and is now renewed from run 39 by `signoff run --only
-size,placement,slack --record`); DRC, LVS, routing, clocks, electrical, IR,
-power, function and levels pass (runs/make-signoff.rst, Run 39). The hold
-miss is now a pending row.
+and with the release bars too. It was rebuilt from the committed files in
+run 40 and came out identical to release 1.0's tile (its LEF and its three
+timing views byte for byte). The cluster is not signed off, and its current
+RTL has not been laid out to GDS. Two rules of the interface were broken at
+the cluster's ports and are mended in the RTL (RTL freeze, below): the ring
+master took the next command while its response's last flit still waited,
+and the request and ring ports could accept a transfer at the fourth edge
+after their reset pin fell, into logic already in reset. Run 40 rebuilt the
+top on that RTL: its global route has no overflow, setup -113.3 ps before
+the swap ECO (run 39: -109.7 ps) and hold +10.2 ps at FF, but its detailed
+route, on a machine that routed about two and a half times slower than
+run 39's, had not finished when this was written. So there is no routed
+layout, sign-off run, flat timing, scan shift or IR figure of the current
+RTL at the top.
 
-The figures below come from run 39, the top of commit 068fce8 with the swap
-ECO of commit 6f065b3, on this machine's rebuild of the signed-off tile
-(every tile stage hash equal to those of the second clean build of release
-1.0), built with `THREADS=14
+The last complete cluster layout is run 39, of the RTL before commit
+ce9143d: the top of commit 068fce8 with the swap ECO of commit 6f065b3, on a
+rebuild of the signed-off tile, built in steps with `THREADS=14
 ROUTE_THREADS=14` (runs/make-signoff.rst and runs/top-closure.rst, Release
-1.1). It is not a `make signoff` from a fresh clone: the tile and the top
-were built in steps, in checkouts whose flow files equal the commits named,
-and the sign-off runs were made from the repository's own checkout on that
-build.
+1.1). Its `signoff run` failed slack on hold at FF, -0.9 ps in both modes at
+three endpoints, the worst from the ring input `ring_in_data[4]` into the
+ring master's word register `u_ring_master.gen_word[2].word[4]`, a path of
+RVT cells only that the swap ECO cannot slow and that read +0.3 ps in the
+flow's finish stage. The run ended SIGNOFF FAIL with 28 checks passed,
+failed: slack and record (runs/signoff.csv, since renewed from run 39);
+DRC, LVS, routing, clocks, electrical, IR, power, function and levels
+passed (runs/make-signoff.rst, Run 39). The global route now pads every
+register input with a hold path from an input port to 25 ps, above that
+path's move of 11.1 ps from the global route to sign-off; run 40's route
+will show whether that closes it.
+
+The cluster figures below are run 39's, of the earlier RTL; the tile's are
+run 40's, equal to runs 36 and 39.
 
 <img src="runs/lpm_cluster_routed.png" width="180" alt="routed lpm_cluster: eight tiles beside the spine, ports at the south edge, the monitor keep-out in the spine">
 
@@ -43,7 +54,7 @@ up.
 
 ## Targets and results
 
-| target | specification | measured, run 39 | where |
+| target | specification | measured (cluster: run 39, tile: run 40) | where |
 |---|---|---|---|
 | core clock, tile | 1.0 GHz at SS, hold at FF | setup +14.2 ps at SS, hold +10.6 ps at FF, in both modes | tile sign-off run |
 | core clock, cluster | 1.0 GHz at SS, hold at FF | every setup endpoint met at SS in both modes, registers and ports (finish stage: register setup +10.2 ps, `scan_out[29]` +52.6 ps); hold -0.9 ps at FF in both modes, 3 of 13,339 endpoints, the worst from `ring_in_data[4]` into `u_ring_master.gen_word[2].word[4]` | cluster sign-off run |
@@ -51,8 +62,8 @@ up.
 | lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | sign-off bench, both levels |
 | latency at LEVELS = 10 | at most 47 cycles | 44 | sign-off bench |
 | hot tile | one lookup per cycle | 1,000 per 1,000 cycles | sign-off bench |
-| coverage | 90% of lines and branches | tile 99.4% and 96.3% with the tile ring bench, cluster 98.2% and 94.3% | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100% with the tile ring bench, cluster 100% and 90% | sign-off mutant check |
+| coverage | 90% of lines and branches | tile 99.4% and 96.3% with the tile ring bench, cluster 98.2% and 94.4% on the current RTL | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100% with the tile ring bench, cluster 100% and 90% on the current RTL | sign-off mutant check |
 | cells, tile | at most 56,000 | 19,084 logic cells (20,237 at synthesis), 29,145 placed with fill, taps and buffers | tile sign-off run |
 | cells, top | at most 30,000 | 23,097 logic cells (25,294 at synthesis), 40,656 placed with the tree, repair buffers, 2,056 hold pads and 544 scan repeaters (run 36: 39,014) | cluster sign-off run |
 | tile starting utilization | 53% | 52.9% at placement (runs/tile-placement.rst); 57.1% routed | tile sign-off run |
@@ -61,7 +72,7 @@ up.
 | scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the cluster shift clean (lengths 662 to 1,466) | `make scan-shift-tile`, `make scan-shift-top` |
 | power, sustained workload | | tile 47.1 mW; cluster 400.8 mW, of which 377.1 mW are the eight tiles at their own run's 47.1 mW each | sign-off power check |
 | static IR, tile share | at most 0.5% | 0.30% | tile sign-off run |
-| static IR at 1.25 x peak, cluster | at most 3% per rail | the top's own grid at its measured power: 1.40% (9.80 mV, sign-off IR check); `make ir-top` at the tile sites not run on run 39 (run 36: at most 1.60%) | cluster sign-off IR check; `make ir-top` |
+| static IR at 1.25 x peak, cluster | at most 3% per rail | the top's own grid at its measured power: 1.40% (9.80 mV, sign-off IR check); `make ir-top` at the tile sites now takes the sustained run's measured power and has not run on a layout yet (run 36, on estimated power: at most 1.60%) | cluster sign-off IR check; `make ir-top` |
 
 ## Closed and open
 
@@ -92,17 +103,35 @@ Closed on run 39:
 - The review of the closing plan, CR-1 to CR-5, is in doc/design_review.rst
   with the run or test that closes each.
 
-Open, each in `signoff/pending` (the first under the sign-off's key, the
-next two under keys of the project's own):
+Changed since run 39, on the current RTL and flow:
 
-- Hold at FF, -0.9 ps in both modes at three ring input paths into the ring
-  master's word registers (the status line above). The route moved them from
-  the global route's 10 ps margin, and only a pad can slow them: a wire ECO
-  or a larger margin for port inputs at global route.
+- The two port defects above, each with a bench check that fails on the
+  RTL before commit ce9143d (doc/verification.rst).
+- The functional constraints of both levels say that no mode times
+  `scan_enable`, and the integration notes (Scan) say what the chip must
+  allow for it. Flat timing's shift runs now measure its reach.
+- `make ir-top` takes each instance's power from the levels' sign-off power
+  checks on the sustained workload (the tile's 47.1 mW and the cluster's
+  400.8 mW in run 39), where it used to estimate 40.4 and 358.4 mW from an
+  activity of 0.2; see IR at the tile sites.
+- The pending hold rows name the FF corner of each mode alone.
 
+Open:
+
+- A routed layout of the current RTL at the top, its sign-off run, scan
+  shift, flat timing and `make ir-top`. Run 40's detailed route was still
+  running at the time of writing.
+- Hold at FF, -0.9 ps in both modes at three ring input paths on run 39
+  (the status paragraph above), in `signoff/pending` under the sign-off's
+  key. The port-input margin of 25 ps at global route is meant to close it.
 - The port registers spread 33.3 ps at SS on run 39's routed parasitics,
-  over the specification's 30 ps (28.9 ps at its global route; run 36 read
-  29.0 ps). Sign-off's own port skew check passes: 19.6 ps from the mean at SS against 50 ps.
+  over the specification's 30 ps, in `signoff/pending` under a key of the
+  project's own. Run 40's global route reads 36.4 ps (run 39's: 28.9 ps),
+  the latest register `gen_port[3].u_port.in_data[35]` 24.6 ps after the
+  mean, so it will not come within 30 ps on that route. The balancing brings
+  every register of a clock to the latest one and does not aim at the port
+  registers' own spread. Sign-off's own port skew check passed on run 39:
+  19.6 ps from the mean at SS against 50 ps.
 - Flat timing fails in the functional mode: setup -14.1 ps at SS at
   `gen_port[3].u_port.in_data[20]`, where the flat netlist's mean clock
   arrival counts the tiles' registers too and moves the port budgets'
@@ -117,18 +146,21 @@ next two under keys of the project's own):
   (33.6 ps apart from one ring-side step), more than the 30 ps margin; the
   faster heads left `u_tile0/scan_in[6]` at +6.2 ps of shift-mode hold at
   global route, where no pad reaches a tile pin.
-- The wire ECO was not run on run 39: it needs the machine to itself, about
-  35 to 40 GB, and the sign-off runs had it. Its route has not completed in
-  any attempt (runs/top-closure.rst, Hold pads on run 35's route), and run
-  39's finish needed no new cell.
+- The wire ECO (`make eco-wires-top`, `flow/top/eco_wires.tcl`) stays in
+  the tree outside the default chain; it last ran on run 35's route (commit
+  fa631c1). It needs the machine to itself, about 35 to 40 GB, its route has
+  not completed in any attempt (runs/top-closure.rst, Hold pads on run 35's
+  route), and run 39's finish needed no new cell.
 - Run 39 is not a `make signoff` from a fresh clone with an empty build
   folder, which takes about five and a half hours. The cluster's `--release` run was stopped once its slack check had failed as the sign-off run's did; the tile's passed.
 - `make handoff` was not run on run 39; the hand-off views were last read
   back on run 36. Sign-off's DRC passed on 720 of the die's 3,600 windows,
   and again on another 720 with `--seed 2`; the draw with seed 3 did not
   finish in this session.
-- The top's detailed route takes 1 h 49 min on 14 threads with a peak of
-  39.8 GB, its first two passes 51 minutes of it; nothing was cut.
+- The top's detailed route took 1 h 49 min on 14 threads in run 39, with a
+  peak of 39.8 GB, its first two passes 51 minutes of it; nothing was cut.
+  On run 40's machine (15 cores at 2.0 GHz) its first pass alone took
+  52 minutes against 20.
 - The router's own DRC check without the guide ring finds 14 markers round
   the keep-out on run 39's route, twelve of them at M5 wire ends just below
   the ring's former edge, where the route had none (runs/top-closure.rst,
@@ -137,7 +169,10 @@ next two under keys of the project's own):
   second build of release 1.0 could not be read: that build is gone. Run
   39's DRC and routing checks pass.
 - The tile keeps `optimize_mirroring` in its placement and tree stages, as
-  signed off; its builds so far are identical. Its setup repair after the
+  signed off; its builds so far are identical. Its result depends on the
+  build folder's path, not only on its inputs: the same placement stage run
+  in another folder mirrored 5,119 cells against 5,120, so the tile repeats
+  only when built under `build/lpm_tile`. Its setup repair after the
   shift-mode hold repair runs with the scan flops' SE pins still held
   (runs/tile-signoff.rst, fifth pass).
 - The result crossbar's tail gate copy is clocked about 130 ps ahead of its
@@ -195,18 +230,43 @@ behaviour at its ports is unchanged. `signoff run signoff/lpm_cluster.toml
 bench items, 98.2% of lines and 94.3% of branches, 100% of mutants and 90%
 of control mutants.
 
+Two more changes came from rules of the interface that the bench did not
+check, and the bench now checks both (doc/verification.rst). The ring master
+raised `ring_in_ready` while its response's last flit still waited on
+`ring_out_ready`, so it could take the next command before the response had
+left. In its receive state ready now also needs the output register free. And
+`req<p>_ready` and `ring_in_ready` were cleared by the distribution register
+at the same edge as the logic behind them, so a port could accept at the
+fourth edge after its reset pin fell, into logic already in reset. Both ready
+registers are now also cleared from the reset synchronizer's output, one edge
+earlier (commit ce9143d). On the RTL before that commit seven of the twelve
+bench runs fail; on the changed RTL `signoff run signoff/lpm_cluster.toml
+--only lock,design,bench,mutants,coverage` passed: 16 of 16 bench items,
+98.2% of lines and 94.4% of branches, 100% of mutants and 90% of control
+mutants. Neither change reaches the tile.
+
 ## IR at the tile sites
 
-`make ir-top` adds the top's drop at each tile site to the tile's own worst
-drop, scales the sum to 1.25 x peak and writes `build/lpm_cluster/ir/`
-(`ir_sites.rpt`, `ir_sites_table.rst`, `ir_map.png`). The map in
-`runs/lpm_cluster_ir.png` shows both rails on one scale that ends at the 3%
-limit, with the bumps where the bump plan puts them (squares VDD, circles VSS,
-diamonds the monitor's own `VDD_MON`), the tile outlines as placed, the
-monitor keep-out and each rail's worst point. One grid pattern in the tile
-abstract serves all eight sites, the two beside the monitor included; the
-worse of those two is `u_tile5` on VSS at 11.20 mV (1.60%), also the worst of
-all sites. Figures from the routed layout of run 36 (the map too):
+`make ir-top` loads each level's routed grid with the power that sign-off's
+power check measured on the sustained workload, which the requirements name
+as the peak load, instance by instance (`power/instances.tsv` of each level's
+sign-off run), and gives each tile in the top its own level's total. It adds
+the top's drop at each tile site to the tile's own worst drop, scales the sum
+by 1.25 and writes `build/lpm_cluster/ir/` (`ir_sites.rpt`,
+`ir_sites_table.rst`, `ir_map.png`). The scaling is linear, which does not
+understate the drop: on run 40's tile, twice the power gave 1.52 times the drop
+in this analysis. The map in `runs/lpm_cluster_ir.png` shows both rails on
+one scale that ends at the 3% limit, with the bumps where the bump plan puts
+them (squares VDD, circles VSS, diamonds the monitor's own `VDD_MON`), the
+tile outlines as placed, the monitor keep-out and each rail's worst point.
+One grid pattern in the tile abstract serves all eight sites, the two beside
+the monitor included.
+
+The script has not yet run on a layout with the measured power. The table
+below is run 36's, when it still estimated the power from an activity of 0.2
+and 3 and 5 mW a bank read (40.4 mW a tile and 358.4 mW for the cluster,
+against the 47.1 and 400.8 mW that sign-off measured); the worst site was
+`u_tile5` on VSS at 11.20 mV (1.60%).
 
 | site | VDD top | VDD tile | VDD total | VSS top | VSS tile | VSS total |
 |---|---|---|---|---|---|---|
