@@ -719,6 +719,11 @@ it sees the core running and ``ack`` low. Three details keep this safe.
 * The top and the tiles get each reset from one distribution register, so they
   enter and leave reset in the same cycle.
 
+The request ports' ready registers and the ring master's ``ring_in_ready``
+are also cleared straight from the synchronizer, one edge ahead of the
+distribution register, so that no port accepts a transfer while the logic
+behind it is in reset.
+
 Minimum length
 --------------
 
