@@ -73,8 +73,9 @@ top global route          19:14        no overflow, setup -113.3 ps at SS
                                        registers 36.4 ps at SS, 23.3 ps at FF
 scan shift tile, reset-x  19:25        SCAN SHIFT PASS (8 chains), RESET X PASS (RTL and
                                        both synthesized netlists)
-top detailed route        running      first pass 52 min (run 39: 20 min), 16,136 markers
-                                       after it, peak 36.9 GB so far
+top detailed route        running      first pass 52 min (run 39: 20 min), 16,136 markers;
+                                       second pass 1 h 11 min (run 39: 31 min), 2,576
+                                       markers (run 39: 2,440); peak 39.9 GB so far
 ========================  ===========  =====================================================
 
 - The cluster's function check on the changed RTL (``signoff run
