@@ -75,7 +75,9 @@ scan shift tile, reset-x  19:25        SCAN SHIFT PASS (8 chains), RESET X PASS 
                                        both synthesized netlists)
 top detailed route        running      first pass 52 min (run 39: 20 min), 16,136 markers;
                                        second pass 1 h 11 min (run 39: 31 min), 2,576
-                                       markers (run 39: 2,440); peak 39.9 GB so far
+                                       markers (run 39: 2,440); third pass 45 min (run
+                                       39: 21 min), 1,821 markers (run 39: 1,915); peak
+                                       39.9 GB so far
 ========================  ===========  =====================================================
 
 - The cluster's function check on the changed RTL (``signoff run
