@@ -73,11 +73,17 @@ top global route          19:14        no overflow, setup -113.3 ps at SS
                                        registers 36.4 ps at SS, 23.3 ps at FF
 scan shift tile, reset-x  19:25        SCAN SHIFT PASS (8 chains), RESET X PASS (RTL and
                                        both synthesized netlists)
-top detailed route        running      first pass 52 min (run 39: 20 min), 16,136 markers;
-                                       second pass 1 h 11 min (run 39: 31 min), 2,576
-                                       markers (run 39: 2,440); third pass 45 min (run
-                                       39: 21 min), 1,821 markers (run 39: 1,915); peak
-                                       39.9 GB so far
+top detailed route        22:47        3 h 30 min on 14 threads (run 39: 1 h 49 min), peak
+                                       39.9 GB, 49 passes: 52 min, 16,136 markers; 1 h
+                                       11 min, 2,576; 45 min, 1,821; 25 min, 45; then one
+                                       marker against the guide ring, taken as met, and
+                                       the ring removed
+swap ECO                  22:51        2,250 cells to SLVT, 11 to RVT; setup -146.7 to
+                                       +0.2 ps (aim 10 ps); hold -10.7 ps at SS in the
+                                       functional mode, at ``u_tile4/scan_in[6]`` and
+                                       ``u_tile0/scan_in[6]`` (-10.2 ps); at FF the worst
+                                       is +2.9 ps (``u_tile4/scan_in[0]``) and the ring
+                                       inputs +5.4 ps (``ring_in_data[7]``)
 ========================  ===========  =====================================================
 
 - The cluster's function check on the changed RTL (``signoff run
@@ -94,8 +100,17 @@ top detailed route        running      first pass 52 min (run 39: 20 min), 16,13
 - The port registers spread 36.4 ps at the global route, against run 39's
   28.9 ps there: the earliest ``gen_port[1].u_port.in_data[29]`` at 808.2 ps,
   the latest ``gen_port[3].u_port.in_data[35]`` at 844.7 ps, the mean 820.1 ps.
-- The detailed route, the swap ECO, the finish stage and every sign-off step
-  of the top were not complete when this record was written.
+- The two hold misses at SS are tile scan heads: ``scan_in[42]`` reaches
+  ``u_tile4/scan_in[6]`` through one ``BUFx12f`` repeater in 32 ps, and the
+  tile's slow view asks 203.8 ps of hold after the tile's clock pin, which
+  the top clocks 168.7 ps ahead of the port's reference. No pad could reach
+  a tile pin at global route. Commit 2b42378 pads such pins there, to the
+  scan margin; it has not run through a global route yet.
+- The ring inputs that missed at sign-off in run 39 read +5.4 ps at FF after
+  the ECO (+12.9 ps at SS): padded to 25 ps at global route, the route moved
+  them by about 20 ps, more than the 11.1 ps of run 39.
+- The finish stage and every sign-off step of the top were not complete when
+  this record was written.
 
 Run 39
 ------

@@ -19,12 +19,16 @@ the cluster's ports and are mended in the RTL (RTL freeze, below): the ring
 master took the next command while its response's last flit still waited,
 and the request and ring ports could accept a transfer at the fourth edge
 after their reset pin fell, into logic already in reset. Run 40 rebuilt the
-top on that RTL: its global route has no overflow, setup -113.3 ps before
-the swap ECO (run 39: -109.7 ps) and hold +10.2 ps at FF, but its detailed
-route, on a machine that routed about two and a half times slower than
-run 39's, had not finished when this was written. So there is no routed
-layout, sign-off run, flat timing, scan shift or IR figure of the current
-RTL at the top.
+top on that RTL, on a machine that routed about twice as slowly as run 39's
+(3 h 30 min for the detailed route, one marker against the guide ring, taken
+as met). After its swap ECO setup is +0.2 ps at SS, short of the ECO's
+10 ps aim, and hold misses at SS in the functional mode by 10.7 ps at
+`u_tile4/scan_in[6]` and 10.2 ps at `u_tile0/scan_in[6]`, the southern
+tiles' scan heads, which no pad could reach at global route; at FF hold is
+met, the ring inputs at +5.4 ps. The global route now pads those tile pins
+too (commit 2b42378), not yet run. Run 40's finish stage was still running
+when this was written, so there is no sign-off run, flat timing, top scan
+shift or IR figure of the current RTL.
 
 The last complete cluster layout is run 39, of the RTL before commit
 ce9143d: the top of commit 068fce8 with the swap ECO of commit 6f065b3, on a
@@ -118,9 +122,10 @@ Changed since run 39, on the current RTL and flow:
 
 Open:
 
-- A routed layout of the current RTL at the top, its sign-off run, scan
-  shift, flat timing and `make ir-top`. Run 40's detailed route was still
-  running at the time of writing.
+- The sign-off run, scan shift, flat timing and `make ir-top` of a layout
+  of the current RTL. Run 40 is routed and through its swap ECO, with the
+  hold miss at SS above, now also in `signoff/pending` with the flow's
+  figure.
 - Hold at FF, -0.9 ps in both modes at three ring input paths on run 39
   (the status paragraph above), in `signoff/pending` under the sign-off's
   key. The port-input margin of 25 ps at global route is meant to close it.
