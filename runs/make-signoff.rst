@@ -84,6 +84,14 @@ swap ECO                  22:51        2,250 cells to SLVT, 11 to RVT; setup -14
                                        ``u_tile0/scan_in[6]`` (-10.2 ps); at FF the worst
                                        is +2.9 ps (``u_tile4/scan_in[0]``) and the ring
                                        inputs +5.4 ps (``ring_in_data[7]``)
+finish, GDS, picture      23:14        setup -3.3 ps at SS at ``gen_port[1].u_port.
+                                       in_data[31]`` (a request input); hold +4.2 ps at FF
+                                       (``u_res_xbar.gen_mid[2].result[28]``/SI), the two
+                                       tile heads +4.9 and +5.5 ps at SS; worst
+                                       ``scan_out`` +14.2 ps (``scan_out[33]``); port
+                                       registers 40.1 ps at SS, 24.4 ps at FF; SLVT 7.1%
+                                       of 40,451 cells; 64% utilization
+flat timing, func SS      23:24        FAIL: setup -38.1 ps, hold +5.9 ps
 ========================  ===========  =====================================================
 
 - The cluster's function check on the changed RTL (``signoff run
@@ -109,8 +117,17 @@ swap ECO                  22:51        2,250 cells to SLVT, 11 to RVT; setup -14
 - The ring inputs that missed at sign-off in run 39 read +5.4 ps at FF after
   the ECO (+12.9 ps at SS): padded to 25 ps at global route, the route moved
   them by about 20 ps, more than the 11.1 ps of run 39.
-- The finish stage and every sign-off step of the top were not complete when
-  this record was written.
+- The finish stage reads the two tile heads at +4.9 and +5.5 ps at SS,
+  where the ECO stage read -10.7 and -10.2 ps: on the finish stage's own
+  extraction after fill the data reaches ``u_tile4/scan_in[6]`` at 782.5 ps
+  against 766.8 ps, for the same required time. The cause of that 15.6 ps
+  was not traced.
+- The setup miss of the finish stage is a request port's input into its pin
+  register, whose budget counts from the port registers' mean arrival; the
+  port registers now spread 40.1 ps.
+- The cluster's ``signoff run``, the top's scan shift, flat timing past the
+  functional mode at SS and ``make ir-top`` were not complete when this
+  record was written.
 
 Run 39
 ------

@@ -21,14 +21,17 @@ and the request and ring ports could accept a transfer at the fourth edge
 after their reset pin fell, into logic already in reset. Run 40 rebuilt the
 top on that RTL, on a machine that routed about twice as slowly as run 39's
 (3 h 30 min for the detailed route, one marker against the guide ring, taken
-as met). After its swap ECO setup is +0.2 ps at SS, short of the ECO's
-10 ps aim, and hold misses at SS in the functional mode by 10.7 ps at
-`u_tile4/scan_in[6]` and 10.2 ps at `u_tile0/scan_in[6]`, the southern
-tiles' scan heads, which no pad could reach at global route; at FF hold is
-met, the ring inputs at +5.4 ps. The global route now pads those tile pins
-too (commit 2b42378), not yet run. Run 40's finish stage was still running
-when this was written, so there is no sign-off run, flat timing, top scan
-shift or IR figure of the current RTL.
+as met). In its finish stage setup misses by 3.3 ps at SS at a request
+input (`gen_port[1].u_port.in_data[31]`), as the port registers now spread
+40.1 ps, and hold is met at both corners (+4.2 ps at FF; the ring inputs
+that failed run 39's sign-off at +5.4 ps after the ECO). The swap ECO stage
+had read hold -10.7 ps at SS at `u_tile4/scan_in[6]` and -10.2 ps at
+`u_tile0/scan_in[6]`, the southern tiles' scan heads, which no pad could
+reach at global route; the finish stage reads them at +4.9 and +5.5 ps, a
+difference not traced. The global route now pads those tile pins too
+(commit 2b42378), not yet run. Flat timing fails in the functional mode at
+SS with setup -38.1 ps. There is no sign-off run, top scan shift or IR
+figure of the current RTL yet.
 
 The last complete cluster layout is run 39, of the RTL before commit
 ce9143d: the top of commit 068fce8 with the swap ECO of commit 6f065b3, on a
@@ -51,7 +54,7 @@ run 40's, equal to runs 36 and 39.
 
 <img src="runs/lpm_cluster_routed.png" width="180" alt="routed lpm_cluster: eight tiles beside the spine, ports at the south edge, the monitor keep-out in the spine">
 
-The routed cluster of run 39 (`runs/lpm_cluster_routed.png`, written by
+The routed cluster of run 40 (`runs/lpm_cluster_routed.png`, written by
 `flow/top/final_report.tcl`): the tiles on both sides of the spine, the
 ports' logic at its south end and the monitor's keep-out a third of the way
 up.
