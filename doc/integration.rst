@@ -290,10 +290,10 @@ scan flop's SE pin and every clock gate's test enable are left out of both.
 The chip must therefore change ``scan_enable`` only while both clocks are
 stopped, and start them again only after it has settled at every pin. Flat
 timing's shift runs measure that settling time with the case analysis lifted
-(``make flat-timing-top`` prints ``scan_enable reach``). Inside one tile alone
-it is 1.84 ns at SS, to ``g_level[7].u_level.node_exit_sum[35]`` (run 40's
-tile, identical to release 1.0's); the cluster's figure adds the top's
-distribution to the tiles and has not been measured on a routed top yet.
+(``make flat-timing-top`` prints ``scan_enable reach``). Over the whole
+cluster it is 4.76 ns at SS and 2.79 ns at FF, to
+``u_tile3/g_level[7].u_level.node_exit_sum[35]``, of which 1.84 ns at SS
+lies inside the tile (run 40).
 
 Scan heads and tails
 --------------------

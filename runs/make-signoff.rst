@@ -91,7 +91,12 @@ finish, GDS, picture      23:14        setup -3.3 ps at SS at ``gen_port[1].u_po
                                        ``scan_out`` +14.2 ps (``scan_out[33]``); port
                                        registers 40.1 ps at SS, 24.4 ps at FF; SLVT 7.1%
                                        of 40,451 cells; 64% utilization
-flat timing, func SS      23:24        FAIL: setup -38.1 ps, hold +5.9 ps
+flat timing               23:40        func SS FAIL: setup -38.1 ps, hold +5.9 ps; func FF
+                                       FAIL: hold -2.0 ps; shift SS FAIL: hold -76.2 ps;
+                                       shift FF FAIL: hold -81.0 ps, both at
+                                       ``scan_out[3]``; ``scan_enable`` reach 4.76 ns at
+                                       SS, 2.79 ns at FF
+scan shift, top           23:35        SCAN SHIFT PASS, 68 chains, lengths 662 to 1,466
 ========================  ===========  =====================================================
 
 - The cluster's function check on the changed RTL (``signoff run
@@ -125,9 +130,15 @@ flat timing, func SS      23:24        FAIL: setup -38.1 ps, hold +5.9 ps
 - The setup miss of the finish stage is a request port's input into its pin
   register, whose budget counts from the port registers' mean arrival; the
   port registers now spread 40.1 ps.
-- The cluster's ``signoff run``, the top's scan shift, flat timing past the
-  functional mode at SS and ``make ir-top`` were not complete when this
-  record was written.
+- The shift-mode hold miss at ``scan_out[3]``: the top's chain 3, stitched
+  by placement, now ends on ``ring_rst_tile[4]_reg``, a tile pin register
+  that hangs on ``u_tile4``'s ring clock feed, which starts early to make up
+  for the tile's own insertion delay. Its output reaches the port about
+  80 ps before the shift mode's zero hold budget allows, and the global
+  route pads no output port. In run 32 the chain ended on a ring master
+  word register.
+- The cluster's ``signoff run`` and ``make ir-top`` were not complete when
+  this record was written.
 
 Run 39
 ------

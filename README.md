@@ -29,9 +29,12 @@ had read hold -10.7 ps at SS at `u_tile4/scan_in[6]` and -10.2 ps at
 `u_tile0/scan_in[6]`, the southern tiles' scan heads, which no pad could
 reach at global route; the finish stage reads them at +4.9 and +5.5 ps, a
 difference not traced. The global route now pads those tile pins too
-(commit 2b42378), not yet run. Flat timing fails in the functional mode at
-SS with setup -38.1 ps. There is no sign-off run, top scan shift or IR
-figure of the current RTL yet.
+(commit 2b42378), not yet run. Flat timing fails: setup -38.1 ps in the
+functional mode at SS, hold -2.0 ps in it at FF, and hold -76.2 ps at SS
+and -81.0 ps at FF in the shift mode at `scan_out[3]`, where the top's
+chain 3 now ends on a tile pin register clocked early from `u_tile4`'s ring
+feed (runs/make-signoff.rst, Run 40). The top's 68 chains shift clean. There
+is no sign-off run or IR figure of the current RTL yet.
 
 The last complete cluster layout is run 39, of the RTL before commit
 ce9143d: the top of commit 068fce8 with the swap ECO of commit 6f065b3, on a
