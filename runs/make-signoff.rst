@@ -97,6 +97,12 @@ flat timing               23:40        func SS FAIL: setup -38.1 ps, hold +5.9 p
                                        ``scan_out[3]``; ``scan_enable`` reach 4.76 ns at
                                        SS, 2.79 ns at FF
 scan shift, top           23:35        SCAN SHIFT PASS, 68 chains, lengths 662 to 1,466
+cluster slack check       00:00        ``signoff run --only slack``: 26 of 33 items passed;
+                                       failed setup/func/SS -6.3 ps (``req1_addr[21]`` to
+                                       ``gen_port[1].u_port.in_data[31]``) and
+                                       output_hold/shift at ``scan_out[3]``, -64.5 ps at
+                                       SS, -61.1 ps at TT, -60.5 ps at FF; every register
+                                       hold item met (func: +2.6 ps at SS, +4.1 ps at FF)
 ========================  ===========  =====================================================
 
 - The cluster's function check on the changed RTL (``signoff run
@@ -137,8 +143,13 @@ scan shift, top           23:35        SCAN SHIFT PASS, 68 chains, lengths 662 t
   80 ps before the shift mode's zero hold budget allows, and the global
   route pads no output port. In run 32 the chain ended on a ring master
   word register.
-- The cluster's ``signoff run`` and ``make ir-top`` were not complete when
-  this record was written.
+- Sign-off's slack check agrees with the finish stage that the ring inputs
+  and the tile scan heads hold: the three pending hold rows of run 39 and
+  the swap ECO stage's figure at the tile heads are gone. It left
+  ``signoff/pending`` with setup/func/SS and output_hold/shift at SS, TT and
+  FF.
+- The cluster's full ``signoff run`` and ``make ir-top`` were not run on
+  run 40.
 
 Run 39
 ------

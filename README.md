@@ -33,8 +33,14 @@ difference not traced. The global route now pads those tile pins too
 functional mode at SS, hold -2.0 ps in it at FF, and hold -76.2 ps at SS
 and -81.0 ps at FF in the shift mode at `scan_out[3]`, where the top's
 chain 3 now ends on a tile pin register clocked early from `u_tile4`'s ring
-feed (runs/make-signoff.rst, Run 40). The top's 68 chains shift clean. There
-is no sign-off run or IR figure of the current RTL yet.
+feed (runs/make-signoff.rst, Run 40). The top's 68 chains shift clean.
+Sign-off's slack check alone (`signoff run --only slack`) on run 40 passed
+26 of 33 items: every register hold item is met at every corner (the ring
+inputs and the tile heads included), and it fails setup by 6.3 ps at SS at
+that request input and output hold at `scan_out[3]` in the shift mode by
+64.5 ps at SS, 61.1 ps at TT and 60.5 ps at FF. These misses are the rows
+of `signoff/pending`. The full sign-off run and `make ir-top` were not run
+on run 40.
 
 The last complete cluster layout is run 39, of the RTL before commit
 ce9143d: the top of commit 068fce8 with the swap ECO of commit 6f065b3, on a
