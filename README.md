@@ -134,28 +134,25 @@ Changed since run 39, on the current RTL and flow:
 
 Open:
 
-- The sign-off run, scan shift, flat timing and `make ir-top` of a layout
-  of the current RTL. Run 40 is routed and through its swap ECO, with the
-  hold miss at SS above, now also in `signoff/pending` with the flow's
-  figure.
-- Hold at FF, -0.9 ps in both modes at three ring input paths on run 39
-  (the status paragraph above), in `signoff/pending` under the sign-off's
-  key. The port-input margin of 25 ps at global route is meant to close it.
-- The port registers spread 33.3 ps at SS on run 39's routed parasitics,
-  over the specification's 30 ps, in `signoff/pending` under a key of the
-  project's own. Run 40's global route reads 36.4 ps (run 39's: 28.9 ps),
-  the latest register `gen_port[3].u_port.in_data[35]` 24.6 ps after the
-  mean, so it will not come within 30 ps on that route. The balancing brings
+- The full sign-off run and `make ir-top` of a layout of the current RTL.
+  Run 40 is routed and finished; its slack check, flat timing and top scan
+  shift ran.
+- Setup -6.3 ps at SS at `gen_port[1].u_port.in_data[31]` and output hold
+  at `scan_out[3]` in the shift mode (-64.5 ps at SS) on run 40, in
+  `signoff/pending` under the sign-off's keys. Run 39's hold miss at the
+  ring inputs is met on run 40.
+- The port registers spread 40.1 ps at SS on run 40's routed parasitics
+  (run 39: 33.3 ps), over the specification's 30 ps, in `signoff/pending`
+  under a key of the project's own; 36.4 ps at run 40's global route. The balancing brings
   every register of a clock to the latest one and does not aim at the port
   registers' own spread. Sign-off's own port skew check passed on run 39:
   19.6 ps from the mean at SS against 50 ps.
-- Flat timing fails in the functional mode: setup -14.1 ps at SS at
-  `gen_port[3].u_port.in_data[20]`, where the flat netlist's mean clock
-  arrival counts the tiles' registers too and moves the port budgets'
-  reference 24.6 ps from the top's own, and hold -4.5 ps at FF at
-  `u_res_xbar.gen_mid[5].result[14]` from `u_tile5`'s result register,
-  +7.7 ps in the top's own finish stage with the tile's fast view. That
-  12 ps between the tile's view and its flat netlist is not explained yet.
+- Flat timing fails on run 40 (the status paragraph above). On run 39 its
+  functional setup miss came from the flat netlist's mean clock arrival,
+  which counts the tiles' registers too and moved the port budgets'
+  reference 24.6 ps from the top's own, and its hold miss at FF from a tile
+  result register read 12 ps worse flat than with the tile's fast view,
+  which is not explained yet.
   The shift mode passes at both corners.
 - Thin margins on run 39: hold +0.3 ps at FF on the ring side
   (`u_ring_master.gen_word[2].word[4]`) in the finish stage, the swap ECO
