@@ -153,7 +153,6 @@ Open:
   reference 24.6 ps from the top's own, and its hold miss at FF from a tile
   result register read 12 ps worse flat than with the tile's fast view,
   which is not explained yet.
-  The shift mode passes at both corners.
 - Thin margins on run 39: hold +0.3 ps at FF on the ring side
   (`u_ring_master.gen_word[2].word[4]`) in the finish stage, the swap ECO
   aiming at 0 ps for hold; the route moved scan-input hold by up to 58.2 ps
