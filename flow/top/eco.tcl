@@ -39,6 +39,13 @@ if {$eco_input eq "eco_wires"} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $build/eco_wires.spef
 }
+# The parasitics go in ahead of the constraints too, since the port budgets
+# count from the register that the constraints find nearest the mean clock
+# arrival when they are read (flow/top/eco_wires.tcl, where this is shown),
+# and again after them, for their loads.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$eco_input.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 # the tiles' scan tails, false in the functional mode, and the constants at the

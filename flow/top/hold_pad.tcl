@@ -78,19 +78,10 @@ proc hold_pad_endpoints {margin_ps {scan_margin_ps {}} {port_margin_ps {}}} {
       continue
     }
     set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin eq "NULL"} {
+    if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
       continue
     }
     set terminal [[$db_pin getMTerm] getName]
-    # A tile's scan input comes straight from its port through the spine
-    # repeaters, so only a pad at the tile's pin can slow it. It is held to
-    # the scan margin, since the route moves the tile's clock against the port.
-    if {[[[$db_pin getInst] getMaster] isBlock]} {
-      if {[string match {scan_in*} $terminal] && $slack < $scan_margin_ps} {
-        lappend result [list $name $slack]
-      }
-      continue
-    }
     if {$terminal ni {D SI SE}} {
       continue
     }
