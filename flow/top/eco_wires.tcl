@@ -18,6 +18,7 @@ source flow/top/backend.tcl
 source flow/final_checks.tcl
 source flow/top/clock_balance.tcl
 source flow/top/hold_pad.tcl
+source flow/top/route_markers.tcl
 
 # Delay of one BUFx2 in a chain on routed clock wires at SS: 16.5 to 20 ps in
 # the sign-off run's clock paths, a little more at a chain's head.
@@ -482,7 +483,22 @@ proc eco_detailed_route {attempts} {
 }
 set route_attempts [eco_detailed_route $eco_route_attempts]
 set violations [drt::detailed_route_num_drvs]
-check_result router_violations [expr {$violations == 0}] "$violations violations after the ECO's detailed route, [expr {$route_attempts + 1}] attempts"
+# Markers against the guide ring only are taken as met, as in the route stage
+# (flow/top/route.tcl, flow/top/route_markers.tcl): the route of run 41's
+# wire ECO ended with one, a spacing marker on M6 between the ring and one net.
+set ring_markers 0
+if {$violations} {
+  lassign [monitor_box] x0 y0 x1 y1
+  set keepout [lmap value [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $value}]
+  set ring [list [expr {[lindex $keepout 0] - 0.5}] [expr {[lindex $keepout 1] - 0.5}] \
+    [expr {[lindex $keepout 2] + 0.5}] [expr {[lindex $keepout 3] + 0.5}]]
+  lassign [count_ring_markers $reports/eco_wires_drc.rpt $keepout $ring 0.1] listed ring_markers
+  if {$listed != $violations} {
+    set ring_markers 0
+  }
+}
+check_result router_violations [expr {$violations == $ring_markers}] \
+  "$violations violations after the ECO's detailed route, $ring_markers of them against the guide ring outside the keep-out, [expr {$route_attempts + 1}] attempts"
 foreach obstruction $ring_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
@@ -503,5 +519,10 @@ check_supply_pins
 report_vt_share $reports/eco_wires_vt.rpt
 tee -quiet -file $reports/eco_wires_area.rpt "report_design_area"
 
+# A route that fails a check is kept under another name, for a look or a
+# repair, since it took about three hours on 14 threads.
+if {[llength [lsearch -all -index 1 $check_results FAIL]]} {
+  write_db $build/eco_wires_failed.odb
+}
 finish_checks eco_wires
 write_db $build/eco_wires.odb

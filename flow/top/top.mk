@@ -67,7 +67,7 @@ $(eval $(call stage_hash,lpm_cluster,extract,$(TOP_BACKEND) flow/extract.tcl flo
 # TOP_WIRE_ECO_SCOPE=hold keeps the wire ECO to its hold pads (flow/top/eco_wires.tcl),
 # all adds its clock and design-rule steps; the scope is part of the stage's hash.
 TOP_WIRE_ECO_SCOPE ?= hold
-$(eval $(call stage_hash,lpm_cluster,eco_wires,$(TOP_BACKEND) flow/top/eco_wires.tcl flow/top/clock_balance.tcl flow/clock_leaves.tcl flow/top/hold_pad.tcl flow/final_checks.tcl $(SDC_lpm_cluster) constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/route.odb $(TOP)/route.spef,eco_wires_scope=$(TOP_WIRE_ECO_SCOPE)))
+$(eval $(call stage_hash,lpm_cluster,eco_wires,$(TOP_BACKEND) flow/top/eco_wires.tcl flow/top/clock_balance.tcl flow/clock_leaves.tcl flow/top/hold_pad.tcl flow/top/route_markers.tcl flow/final_checks.tcl $(SDC_lpm_cluster) constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/route.odb $(TOP)/route.spef,eco_wires_scope=$(TOP_WIRE_ECO_SCOPE)))
 # The wire ECO's hold pads come ahead of the swap ECO; TOP_WIRE_ECO=0 starts
 # the swap ECO from the route instead.
 TOP_WIRE_ECO ?= 1
