@@ -43,6 +43,66 @@ between run 37 and the second build. The tile's own placement and tree
 stages still call ``optimize_mirroring``; the tile is kept as signed off, and
 its three builds so far are identical.
 
+Run 41
+------
+
+Run 41 is the wire ECO of commit 32232a3 on run 40's routed database, on run
+40's machine, at 14 threads, with the machine to itself. The ECO timed the
+route's parasitics, read before the constraints, in both modes and added 394
+hold pads:
+
+- 17 in front of register inputs in the functional mode;
+- 23 at tile scan-input pins, to the scan margin of 30 ps in both modes;
+- 345 in front of register inputs in the shift mode;
+- 9 in front of ``scan_out[3]``'s output buffer, which the ECO read at
+  -68.5 ps of shift-mode hold at SS (sign-off's slack check: -64.5 ps).
+
+The wires of the 259 nets that the pads touch were taken out and routed
+again:
+
+========================  =====================================================
+detailed route pass       result
+========================  =====================================================
+0                         60 min, 2,372 markers
+1                         58 min, 1,995
+2                         26 min, 1,989
+3                         26 min, 14
+4 to the end              one marker: M6 spacing between the guide ring's
+                          obstruction and ``net28542`` at (220.50, 309.95) um
+========================  =====================================================
+
+The route took 2 h 59 min 36 s with a peak of 45.6 GB. The script of commit
+32232a3 counted the marker against the guide ring as a violation and stopped
+before writing a database. Commit 1d128d2 applies the route stage's rule
+(markers against the guide ring taken as met, the ring removed) and keeps a
+failed route as ``eco_wires_failed.odb``. An attempt to get the routed
+database out of the running process through a debugger crashed it, so run
+41 left no database.
+
+- Reading order. On run 40's route, the swap ECO read the setup slack of
+  ``gen_port[1].u_port.in_data[31]`` as +10.7 ps with the constraints read
+  before the parasitics and as -3.3 ps with the parasitics first, which is
+  the finish stage's figure (sign-off: -6.3 ps). The constraint file picks
+  the register of mean clock arrival when it is read, on the timing it sees
+  then: a payload register of ``gen_port[0]`` in the first order,
+  ``u_req_xbar.pointer[16]_reg`` in the second. Commit 32232a3 has both ECO
+  stages read the parasitics first and the constraints again after them. The
+  global route and tree stages still read the constraints before their
+  parasitic estimates.
+- The shift-mode views of the flow kept the functional file's false path
+  from ``ring_clk`` to ``scan_out``, which hid ``scan_out[3]``'s hold miss
+  from every flow stage; the wire ECO removes that path and the 1,000 ps
+  bounds between the clocks before it times the shift mode. The global
+  route's shift padding still reads them.
+- Beside the wire ECO, the cluster's power and IR checks (``signoff run
+  --only power,ir``) ran on run 40: power passed 4 of 4 in 1,024 s, the
+  tiles at 47.14 mW each; the IR check's process was ended by the kernel's
+  out-of-memory killer. Its output folder was emptied later by another run
+  into it, so ``make ir-top`` had no power report to read and did not run.
+- The swap ECO from run 40's route with the new reading order
+  (``TOP_WIRE_ECO=0``) was started and stopped when the machine was shut
+  down. Its build folder went with the machine.
+
 Run 40
 ------
 

@@ -48,6 +48,7 @@ run    level        commit     stage reached    WNS      TNS        hold     ove
 38     lpm_cluster  b21c5b7\*  global route     -113.5   -21,713    +10.5    0         not run   223,074 um2, 64%    top-closure.rst
 39     both         068fce8+   sign-off         +10.2    0          -0.9     0         0 (DRT)   222,809 um2, 64%    make-signoff.rst
 40     both         7170612    finish           -3.3     -3.3       +4.2     0         1 (DRT)   222,803 um2, 64%    make-signoff.rst
+41     lpm_cluster  32232a3    wire ECO route   n/a      n/a        n/a      n/a       1 (DRT)   not recorded        make-signoff.rst
 =====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
 
 Run 30 is run 29's global route taken through the detailed route, the swap
@@ -81,7 +82,10 @@ cluster's sign-off run at FF, and its setup and DRC figures the finish stage's
 and the router's. Run 40 is the top on the RTL of commit ce9143d with the
 port-input hold margin, on run 39's tile rebuilt identical; its row is the
 finish stage's (hold at FF; the swap ECO stage read -10.7 ps at SS), and its
-one router marker is against the guide ring. Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
+one router marker is against the guide ring. Run 41 is the wire ECO of commit 32232a3 on run
+40's route: 394 hold pads, a detailed route of 3 h ending on one marker
+against the guide ring, which that commit's script did not take as met, so
+no database was written and no timing was read after it. Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
 (tile-backend.rst, third pass). Runs 19 and 20 rebuilt the top on run 18's
 tile views; run 20's worst setup paths are four ``scan_out`` pins in the
 functional mode (see top-backend.rst). Run 21 ended with five markers against
