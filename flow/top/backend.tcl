@@ -57,13 +57,17 @@ set hold_buffer_percent 40
 # hold padding at global route: rounds, buffer, and the setup slack in ps that a
 # register input must keep for one more buffer (about 26 ps at the slow corner)
 set hold_pad_rounds 4
+# rounds in the shift mode: run 41's wire ECO put nine pads in front of
+# scan_out[3]'s buffer, one a round
+set hold_shift_pad_rounds 8
 set hold_pad_buffer BUFx2_ASAP7_75t_R
 set hold_pad_setup_cost_ps 40
-# Scan inputs are padded at global route to this margin, above the largest move
-# of their hold from the global route to the route (26.2 ps, in the second
-# clean build of commit 75cc132).
+# Scan inputs and scan outputs are padded at global route to this margin,
+# above the largest move of a scan input's hold from the global route to the
+# route (26.2 ps, in the second clean build of commit 75cc132).
 set hold_scan_margin_ps 30
-# Register inputs with a hold path from an input port are padded to this margin.
+# Register inputs with a hold path from an input port, and output ports other
+# than the scan outputs, are padded to this margin.
 # The route took a ring input's hold from +10.2 ps to +0.3 ps (run 39), as the
 # capture clock through the ring's alignment chain came later, and sign-off's
 # extraction took it to -0.9 ps.
@@ -199,15 +203,23 @@ proc tile_clock_balance {file} {
 # clock gate whose SE is held high passes no edge in the timer.
 #
 # read_sdc adds to what the functional mode set, and sign-off reads the shift
-# mode alone, so the functional hold exceptions go first: on the reset inputs
-# and between the two clocks, which the shift mode times together. Left in,
-# they hid the reset inputs' shift hold from every repair of the flow, and
-# sign-off read -107.0 ps there on the layout of run 30.
+# mode alone, so every exception of the functional files goes first: the
+# bounds and hold false paths on the reset inputs and between the two clocks,
+# which the shift mode times together, and the false path from ring_clk to
+# the scan outputs. Left in, the hold exceptions hid the reset inputs' shift
+# hold from every repair of the flow (sign-off read -107.0 ps there on the
+# layout of run 30), and the false path hid the top's chain 3, which ends on
+# a ring_clk register clocked early, from every stage (sign-off read -64.5 ps
+# of output hold at scan_out[3] on run 40).
 proc read_shift_constraints {} {
   global shift_sdc
   unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]
+  unset_path_exceptions -setup -from [get_ports {core_rst_n ring_rst_n}]
   unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
   unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  unset_path_exceptions -setup -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  unset_path_exceptions -setup -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  unset_path_exceptions -from [get_clocks ring_clk] -to [get_ports scan_out*]
   read_sdc $shift_sdc
   read_sdc constraints/lpm_cluster.tile_ties.sdc
   set_max_transition 320 [current_design]

@@ -248,129 +248,33 @@ if {$eco_scope eq "all"} {
 }
 
 # 5. Hold in the functional mode. repair_timing made no headway on the routed
-# top in 10 minutes (setup with sizing alone as well), so the register inputs
-# that miss hold get delay buffers of their own where their setup keeps room
+# top in 10 minutes (setup with sizing alone as well), so the register inputs,
+# tile scan inputs and output ports that miss hold get delay buffers of their
+# own where their setup keeps room, held to the global route's margins
 # (flow/top/hold_pad.tcl), timed here on the extracted parasitics. Setup is
 # left to the swap ECO that follows on a new extraction.
-set func_pads [pad_hold $hold_margin_ps $eco_func_hold_rounds $hold_pad_buffer $hold_pad_setup_cost_ps eco_hold_pad {}]
+set func_pads [pad_hold $hold_margin_ps $eco_func_hold_rounds $hold_pad_buffer $hold_pad_setup_cost_ps eco_hold_pad {} \
+  $hold_scan_margin_ps $hold_port_margin_ps]
 eco_summary $reports/eco_wires_func.rpt
 port_register_spread $reports/eco_wires_port_registers.rpt
 tile_clock_balance $reports/eco_wires_tile_clocks.rpt
 
-# 5b. The tiles' scan inputs, which hold_pad_endpoints leaves out as block
-# pins: each comes from its port or the chain before it through the spine's
-# repeaters, so only a pad at the tile's pin can slow it. Run 40's swap ECO
-# read -10.7 ps at u_tile4/scan_in[6] and -10.2 ps at u_tile0/scan_in[6] at
-# SS, where sign-off read +2.6 ps. Held to the scan margin, where setup keeps
-# room for the pad.
-proc eco_tile_scan_pins {margin_ps} {
-  set names {}
-  foreach path_end [find_timing_paths -path_delay min -to [get_pins -quiet {u_tile*/scan_in*}] \
-      -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin_ps] {
-    lappend names [get_full_name [$path_end pin]]
-  }
-  return $names
-}
-
-# Output ports under the margin: the pad goes in front of the port's own
-# buffer, which keeps driving the port. Returns the buffers' input pins.
-proc eco_output_port_pins {margin_ps} {
-  set names {}
-  foreach path_end [find_timing_paths -path_delay min -to [all_outputs] \
-      -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin_ps] {
-    lappend names [get_full_name [$path_end pin]]
-  }
-  set pins {}
-  foreach name $names {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      error "eco_wires: output port $name has no net"
-    }
-    set driver [[$bterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      error "eco_wires: output port $name is not driven by a buffer"
-    }
-    lappend pins "[[$driver getInst] getName]/A"
-  }
-  return $pins
-}
-
-# Pads in rounds, one in front of each listed pin a round, where its setup
-# keeps room for one more. lister gives the pins under the margin; the setup
-# room of a pin is read in the current mode unless setup_room names it.
-proc eco_pad_pins {lister margin_ps rounds setup_cost_ps prefix {setup_room {}}} {
-  global hold_pad_buffer block
-  set master [[ord::get_db] findMaster $hold_pad_buffer]
-  set added 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    set names [{*}$lister $margin_ps]
-    set chosen {}
-    set skipped 0
-    foreach name $names {
-      set pin [get_pins $name]
-      if {[dict exists $setup_room $name]} {
-        set setup [dict get $setup_room $name]
-      } else {
-        set setup [get_property $pin slack_max]
-      }
-      if {![string is double -strict $setup] || $setup < $setup_cost_ps} {
-        incr skipped
-      } else {
-        lappend chosen [sta::sta_to_db_pin $pin]
-      }
-    }
-    set index 0
-    foreach iterm $chosen {
-      insert_pad $iterm $master ${prefix}_${round}_[incr index]
-    }
-    puts [format "%s round %d: %d pins under %+.1f ps, %d padded, %d without setup room" \
-      $prefix $round [llength $names] $margin_ps [llength $chosen] $skipped]
-    incr added [llength $chosen]
-    if {![llength $chosen]} {
-      break
-    }
-  }
-  return $added
-}
-set tile_pads [eco_pad_pins eco_tile_scan_pins $hold_scan_margin_ps $eco_func_hold_rounds $hold_pad_setup_cost_ps eco_tile_pad]
-
 # 6. Scan shift, in the sign-off's shift mode as the global route reads it
-# (read_shift_constraints), with the setup room of each register input taken
-# from the functional mode first. Register inputs are held to the global
-# route's margins. The output ports are held to the scan margin too: the
-# top's chain 3 ends on a register clocked early from u_tile4's ring feed,
-# and sign-off read -64.5 ps of shift hold at scan_out[3] on run 40, where no
-# pad of the global route reaches a port.
-# The functional mode's false path from ring_clk to the scan_out ports goes
-# first: read_shift_constraints keeps it, so the global route's shift pads,
-# which follow the functional mode's constraints, saw none of the paths from
-# ring_clk registers to the scan ports, where sign-off read scan_out[3].
-# The bounds of 1,000 ps between the two clocks go too, since the shift mode
-# times both from the tester clock: left in, they cut the setup room of every
-# path from a ring_clk register to a core_clk port below a pad's cost.
+# (read_shift_constraints, without the functional files' exceptions), with the
+# setup room of each pin taken from the functional mode first. Pins are held to
+# the global route's margins (flow/top/hold_pad.tcl): register inputs, tile
+# scan inputs and output ports.
 set setup_room [functional_setup_slacks]
-unset_path_exceptions -from [get_clocks ring_clk] -to [get_ports scan_out*]
-unset_path_exceptions -setup -from [get_clocks ring_clk] -to [get_clocks core_clk]
-unset_path_exceptions -setup -from [get_clocks core_clk] -to [get_clocks ring_clk]
 read_shift_constraints
 report_worst_slack -min > $reports/eco_wires_shift_hold.rpt
 tee -quiet -append -file $reports/eco_wires_shift_hold.rpt \
   "report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end"
-proc eco_shift_register_pins {margin_ps} {
-  global hold_scan_margin_ps hold_port_margin_ps
-  return [lmap end [hold_pad_endpoints $margin_ps $hold_scan_margin_ps $hold_port_margin_ps] {lindex $end 0}]
-}
-set shift_pads [eco_pad_pins eco_shift_register_pins $hold_margin_ps $eco_shift_hold_rounds $hold_pad_setup_cost_ps \
-  eco_shift_pad $setup_room]
-incr tile_pads [eco_pad_pins eco_tile_scan_pins $hold_scan_margin_ps $eco_shift_hold_rounds $hold_pad_setup_cost_ps \
-  eco_tile_shift_pad]
-set port_pads [eco_pad_pins eco_output_port_pins $hold_scan_margin_ps $eco_shift_hold_rounds $hold_pad_setup_cost_ps \
-  eco_port_pad]
-incr shift_pads $port_pads
+set shift_pads [pad_shift_hold $hold_margin_ps $eco_shift_hold_rounds $hold_pad_buffer $hold_pad_setup_cost_ps \
+  $setup_room eco_shift_pad $hold_scan_margin_ps $hold_port_margin_ps {}]
 report_worst_slack -min >> $reports/eco_wires_shift_hold.rpt
 tee -quiet -append -file $reports/eco_wires_shift_hold.rpt \
   "report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end"
-puts "eco_wires: $func_pads hold pads in function, $tile_pads at tile scan inputs, $shift_pads in shift ($port_pads at output ports)"
+puts "eco_wires: $func_pads hold pads in function, $shift_pads in shift"
 
 # Legalisation moves only the new and changed cells: the rest is locked. The
 # detailed router chooses pin access for each row run of abutting cells

@@ -94,9 +94,10 @@ foreach clock $clock_ports {
 }
 
 # Hold repair on global-route parasitics (777 endpoints, -57.6 ps) made no
-# headway in 15 minutes here, so this stage pads the register inputs that miss
-# hold with a delay buffer each (flow/top/hold_pad.tcl). Padding moves the wires
-# beside it, so a second pass follows the first one's route.
+# headway in 15 minutes here, so this stage pads the register inputs, tile scan
+# inputs and output ports that miss hold with a delay buffer each
+# (flow/top/hold_pad.tcl). Padding moves the wires beside it, so a second pass
+# follows the first one's route.
 foreach pass {0 1} {
   global_route -start_incremental
   set padded [pad_hold $hold_margin_ps $hold_pad_rounds $hold_pad_buffer $hold_pad_setup_cost_ps hold_pad_$pass \
@@ -133,12 +134,14 @@ report_vt_share $reports/grt_vt.rpt
 # Scan shift hold, last: the shift mode's port delays cannot be taken back once
 # read (they are keyed to a reference pin), so the functional reports come
 # first. The setup room for each shift pad is read here, in the functional mode.
+# read_shift_constraints takes out the functional files' exceptions, so the
+# paths from ring_clk registers to the scan outputs are padded here too.
 set setup_room [functional_setup_slacks]
 read_shift_constraints
 report_worst_slack -min > $reports/grt_shift_hold.rpt
 foreach pass {0 1} {
   global_route -start_incremental
-  set padded [pad_shift_hold $hold_margin_ps $hold_pad_rounds $hold_pad_buffer $hold_pad_setup_cost_ps \
+  set padded [pad_shift_hold $hold_margin_ps $hold_shift_pad_rounds $hold_pad_buffer $hold_pad_setup_cost_ps \
     $setup_room shift_hold_pad_$pass $hold_scan_margin_ps $hold_port_margin_ps]
   puts "shift hold pad pass $pass: $padded delay buffers"
   detailed_placement

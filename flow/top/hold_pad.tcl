@@ -33,14 +33,18 @@ proc scan_step_crosses_clock {iterm} {
   return 1
 }
 
-# The endpoints of failing hold paths that are the data inputs of the top's
-# own cells, as a list of {pin-name hold-slack-ps}. A scan input whose chain
+# The endpoints of failing hold paths that the top can pad, as a list of
+# {pin-name hold-slack-ps}: the data inputs of the top's own cells, the
+# tiles' scan inputs and the output ports' buffers. A scan input whose chain
 # step joins two clock nets is held to its own margin, since the route moves
 # such nets' clocks apart; within one clock net the two registers move
 # together. A data input with a hold path from an input port is held to the
 # port margin, since its capture clock can move on the route while the port's
-# launch does not. Pin names are gathered before any property is read, since
-# reading one updates the timer and frees the path objects.
+# launch does not. An output port is held to the scan margin if it is a scan
+# output and to the port margin if not, for the same reason; its pad goes in
+# front of the port's own buffer, which keeps driving the port. Pin names are
+# gathered before any property is read, since reading one updates the timer
+# and frees the path objects.
 proc hold_pad_endpoints {margin_ps {scan_margin_ps {}} {port_margin_ps {}}} {
   if {$scan_margin_ps eq ""} {
     set scan_margin_ps $margin_ps
@@ -60,6 +64,11 @@ proc hold_pad_endpoints {margin_ps {scan_margin_ps {}} {port_margin_ps {}}} {
       lappend port_ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
     }
   }
+  set output_ends {}
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max [expr {max($scan_margin_ps, $port_margin_ps)}]] {
+    lappend output_ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
+  }
   set from_port {}
   foreach end $port_ends {
     lassign $end name slack
@@ -78,10 +87,20 @@ proc hold_pad_endpoints {margin_ps {scan_margin_ps {}} {port_margin_ps {}}} {
       continue
     }
     set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
+    if {$db_pin eq "NULL"} {
       continue
     }
     set terminal [[$db_pin getMTerm] getName]
+    # A tile's scan input comes straight from its port or the chain before it
+    # through the spine's repeaters, so only a pad at the tile's pin can slow
+    # it. It is held to the scan margin, since the route moves the tile's clock
+    # against the port.
+    if {[[[$db_pin getInst] getMaster] isBlock]} {
+      if {[string match {scan_in*} $terminal] && $slack < $scan_margin_ps} {
+        lappend result [list $name $slack]
+      }
+      continue
+    }
     if {$terminal ni {D SI SE}} {
       continue
     }
@@ -91,7 +110,33 @@ proc hold_pad_endpoints {margin_ps {scan_margin_ps {}} {port_margin_ps {}}} {
     }
     lappend result [list $name $slack]
   }
+  foreach end $output_ends {
+    lassign $end name slack
+    if {$slack < ([string match {scan_out*} $name] ? $scan_margin_ps : $port_margin_ps)} {
+      set buffer_input [output_port_buffer_input $name]
+      if {$buffer_input eq ""} {
+        error "hold_pad: output port $name misses its hold margin and is not driven by a buffer"
+      }
+      if {[lsearch -exact -index 0 $result $buffer_input] < 0} {
+        lappend result [list $buffer_input $slack]
+      }
+    }
+  }
   return $result
+}
+
+# The input pin of the buffer that drives an output port, or "" for a port
+# that no buffer drives. Placement buffers every port.
+proc output_port_buffer_input {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return ""
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return "[[$driver getInst] getName]/A"
 }
 
 # A delay buffer between a register input and its net, placed at the input.
@@ -150,13 +195,21 @@ proc pad_hold {margin_ps rounds buffer_cell setup_cost_ps {prefix hold_pad} {est
   return $added
 }
 
-# Setup slack in ps of every scan flop's D and SI pin in the current mode:
+# Setup slack in ps of every scan flop's D and SI pin, every tile scan input
+# and every output port's buffer input in the current mode:
 # {pin-name slack ...}. A pin with no timed path has none.
 proc functional_setup_slacks {} {
   set slacks {}
   set flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
-  foreach pin [concat [get_pins -quiet -of_objects $flops -filter "lib_pin_name == D"] \
-      [get_pins -quiet -of_objects $flops -filter "lib_pin_name == SI"]] {
+  set pins [concat [get_pins -quiet -of_objects $flops -filter "lib_pin_name == D"] \
+    [get_pins -quiet -of_objects $flops -filter "lib_pin_name == SI"] [get_pins -quiet {u_tile*/scan_in*}]]
+  foreach port [all_outputs] {
+    set buffer_input [output_port_buffer_input [get_full_name $port]]
+    if {$buffer_input ne ""} {
+      lappend pins [get_pins $buffer_input]
+    }
+  }
+  foreach pin $pins {
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack]} {
       dict set slacks [get_full_name $pin] $slack
@@ -168,13 +221,16 @@ proc functional_setup_slacks {} {
 # Hold padding in the scan shift mode, with the shift constraints read. The setup
 # room for each buffer comes from the functional mode, read beforehand, since a
 # register input that the shift mode pads may be on a one-cycle path; an input
-# with no functional path (a scan input) has room.
+# with no functional path (a scan input) has room. Each round estimates the
+# parasitics again with the given command, as in pad_hold.
 proc pad_shift_hold {margin_ps rounds buffer_cell setup_cost_ps setup_room {prefix shift_hold_pad} {scan_margin_ps {}} \
-    {port_margin_ps {}}} {
+    {port_margin_ps {}} {estimate {estimate_parasitics -global_routing}}} {
   set master [[ord::get_db] findMaster $buffer_cell]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -global_routing
+    if {[llength $estimate]} {
+      {*}$estimate
+    }
     set ends [hold_pad_endpoints $margin_ps $scan_margin_ps $port_margin_ps]
     set chosen {}
     set skipped 0

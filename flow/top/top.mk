@@ -68,9 +68,9 @@ $(eval $(call stage_hash,lpm_cluster,extract,$(TOP_BACKEND) flow/extract.tcl flo
 # all adds its clock and design-rule steps; the scope is part of the stage's hash.
 TOP_WIRE_ECO_SCOPE ?= hold
 $(eval $(call stage_hash,lpm_cluster,eco_wires,$(TOP_BACKEND) flow/top/eco_wires.tcl flow/top/clock_balance.tcl flow/clock_leaves.tcl flow/top/hold_pad.tcl flow/top/route_markers.tcl flow/final_checks.tcl $(SDC_lpm_cluster) constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/route.odb $(TOP)/route.spef,eco_wires_scope=$(TOP_WIRE_ECO_SCOPE)))
-# The wire ECO's hold pads come ahead of the swap ECO; TOP_WIRE_ECO=0 starts
-# the swap ECO from the route instead.
-TOP_WIRE_ECO ?= 1
+# The swap ECO starts from the route; TOP_WIRE_ECO=1 puts the wire ECO's hold
+# pads ahead of it (the global route pads output ports and tile scan inputs too).
+TOP_WIRE_ECO ?= 0
 TOP_ECO_INPUT := $(if $(filter 1,$(TOP_WIRE_ECO)),eco_wires,route)
 TOP_ECO_FILES := $(if $(filter 1,$(TOP_WIRE_ECO)),$(TOP)/eco_wires.odb,$(TOP)/route.odb $(TOP)/route.spef)
 $(eval $(call stage_hash,lpm_cluster,eco,$(TOP_BACKEND) flow/top/eco.tcl flow/top/vt_swap.tcl flow/final_checks.tcl $(SDC_lpm_cluster) constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP_ECO_FILES)))
