@@ -369,8 +369,8 @@ shows each of the project's own checks failing on a bad input.
 |---|---|
 | `make signoff` | both levels from RTL to GDS, `signoff run` of the tile (beside the top's build) and of the cluster (beside the scan shifts, the reset simulations and flat timing), then `make ir-top` and the figures; fails if any step failed. The two runs' output goes to `build/signoff/lpm_tile.log` and `build/signoff/lpm_cluster.log` |
 | `make tile` | tile to routed GDS, its abstract, netlist and one timing view per corner |
-| `make top` | the cluster's top to routed GDS, from the tile's views: floorplan, grid, placement, clock trees, global and detailed route, extraction, the wire ECO's hold pads, the swap ECO, fill and GDS |
-| `make eco-wires-top` | the wire ECO on the routed top (`flow/top/eco_wires.tcl`): hold pads in front of register inputs, tile scan inputs and output ports, timed on the route's parasitics in both modes, and the nets that they touch routed again. `TOP_WIRE_ECO=0` starts the swap ECO from the route instead; `TOP_WIRE_ECO_SCOPE=all` adds the clock and design-rule steps |
+| `make top` | the cluster's top to routed GDS, from the tile's views: floorplan, grid, placement, clock trees, global route with its hold pads, detailed route, extraction, the swap ECO, fill and GDS |
+| `make eco-wires-top`, `make top TOP_WIRE_ECO=1` | the wire ECO on the routed top (`flow/top/eco_wires.tcl`), outside the default chain: hold pads with the global route's selection, timed on the route's parasitics in both modes, and the nets that they touch routed again; with `TOP_WIRE_ECO=1` the swap ECO starts from it. `TOP_WIRE_ECO_SCOPE=all` adds the clock and design-rule steps |
 | `make route-fix-top` | after a detailed route that ended with violations: takes out the keep-out ring and checks its surroundings, then reroutes the nets of any markers left on `route_violations.odb`, and writes `route.odb` when clean |
 | `make scan-shift-tile`, `make scan-shift-top` | scan shift simulation through every chain of the final netlists |
 | `make reset-x` | four-state reset simulation of the RTL and of the synthesized netlists |
