@@ -43,6 +43,33 @@ between run 37 and the second build. The tile's own placement and tree
 stages still call ``optimize_mirroring``; the tile is kept as signed off, and
 its three builds so far are identical.
 
+Run 42
+------
+
+Run 42 is the tile and the top built from commit b95c77c with an empty build
+folder, on a replaced machine (15 cores at 2.45 GHz, 47 GB), as ``make top``
+builds them at ``THREADS=14 ROUTE_THREADS=14``, in the repository's own
+checkout. The flow is run 40's with the shift mode read without the
+functional files' exceptions in every stage, and the global route's pads
+reaching tile scan inputs and output ports; the wire ECO is out of the chain.
+
+========================  ===========  =====================================================
+step                      ended (UTC)  result
+========================  ===========  =====================================================
+tile, RTL to GDS, views   04:54        route stage hash ``78ebdac8ceb9`` and LEF and timing
+                                       views byte-identical to release 1.0's (``3054f2947aeb``,
+                                       fast ``af1511c2821c``, slow ``aadceafab1d1``); 43 min
+tile ``signoff run``      05:35        SIGNOFF PASS, 29 passed: setup +14.2 ps, hold
+                                       +10.6 ps, power 47.14 mW; 29 min at ``-j 4``
+top synthesis             04:16
+top placement, tree       05:21        the tree stage's shift-mode hold repair from -150.9
+                                       to +10.0 ps
+top global route          05:40        no overflow, setup -112.4 ps at SS; 2,088 functional
+                                       and 37 shift-mode hold pads; functional hold +10.3 ps,
+                                       shift-mode hold -12.0 to +10.3 ps; port registers
+                                       35.7 ps at SS, 22.9 ps at FF
+========================  ===========  =====================================================
+
 Run 41
 ------
 
