@@ -68,6 +68,19 @@ top global route          05:40        no overflow, setup -112.4 ps at SS; 2,088
                                        and 37 shift-mode hold pads; functional hold +10.3 ps,
                                        shift-mode hold -12.0 to +10.3 ps; port registers
                                        35.7 ps at SS, 22.9 ps at FF
+top detailed route        07:55        2 h 07 min on 14 threads, peak 38.5 GB, 49 passes:
+                                       27 min and 12,226 markers, then 2,119, 1,906, 90,
+                                       3; one marker against the guide ring, taken as
+                                       met, and the ring removed
+swap ECO                  08:03        2,274 cells to SLVT, 11 to RVT; setup -153.6 to
+                                       +10.3 ps (aim 10 ps), hold -24.3 to +3.2 ps
+finish, GDS, picture      08:10        setup +10.3 ps at SS (``gen_port[0].u_port.
+                                       gen_entry[3].tile_hot[7]``), hold +3.2 ps at FF
+                                       (``u_res_xbar.gen_mid[2].result[28]``/SI), the
+                                       same figures as the swap ECO's; worst
+                                       ``scan_out`` setup +30.8 ps (``scan_out[61]``);
+                                       port registers 40.7 ps at SS, 25.1 ps at FF; SLVT
+                                       7.1% of 40,483 cells; 64% utilization
 ========================  ===========  =====================================================
 
 Run 41

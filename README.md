@@ -131,6 +131,13 @@ Changed since run 39, on the current RTL and flow:
   400.8 mW in run 39), where it used to estimate 40.4 and 358.4 mW from an
   activity of 0.2; see IR at the tile sites.
 - The pending hold rows name the FF corner of each mode alone.
+- Every stage reads the shift mode without the functional files'
+  exceptions, as sign-off does: the false path from `ring_clk` to the scan
+  outputs had hidden the shift-mode hold miss at `scan_out[3]` from the flow.
+  The global route pads output ports and the tiles' scan inputs too, and the
+  ECO stages read the parasitics before the constraints, so that the port
+  budgets count from the same register as in sign-off (commits 32232a3 and
+  b95c77c).
 
 Open:
 
@@ -160,10 +167,14 @@ Open:
   faster heads left `u_tile0/scan_in[6]` at +6.2 ps of shift-mode hold at
   global route, where no pad reaches a tile pin.
 - The wire ECO (`make eco-wires-top`, `flow/top/eco_wires.tcl`) stays in
-  the tree outside the default chain; it last ran on run 35's route (commit
-  fa631c1). It needs the machine to itself, about 35 to 40 GB, its route has
-  not completed in any attempt (runs/top-closure.rst, Hold pads on run 35's
-  route), and run 39's finish needed no new cell.
+  the tree outside the default chain. It last ran at commit 32232a3, on run
+  40's route (run 41): 394 hold pads, among them nine at `scan_out[3]`, and
+  a detailed route of 3 h on 14 threads with a peak of 45.6 GB that ended on
+  one marker against the guide ring, which that commit's script did not take
+  as met, so it wrote no database (runs/make-signoff.rst, Run 41). Commit
+  1d128d2 takes such markers as met, and commit b95c77c gives it the global
+  route's pad selection; it has not run since. The global route now pads
+  what it padded, ahead of the route.
 - Run 39 is not a `make signoff` from a fresh clone with an empty build
   folder, which takes about five and a half hours. The cluster's `--release` run was stopped once its slack check had failed as the sign-off run's did; the tile's passed.
 - `make handoff` was not run on run 39; the hand-off views were last read
