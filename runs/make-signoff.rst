@@ -81,7 +81,32 @@ finish, GDS, picture      08:10        setup +10.3 ps at SS (``gen_port[0].u_por
                                        ``scan_out`` setup +30.8 ps (``scan_out[61]``);
                                        port registers 40.7 ps at SS, 25.1 ps at FF; SLVT
                                        7.1% of 40,483 cells; 64% utilization
+scan shift, top           08:12        SCAN SHIFT PASS, 68 chains, lengths 662 to 1,466
+flat timing               08:29        func SS FAIL: setup -22.4 ps, hold -1.3 ps; func FF
+                                       FAIL: hold -7.7 ps; shift SS PASS: hold +3.3 ps;
+                                       shift FF FAIL: hold -4.6 ps (``scan_out[3]``
+                                       -0.5 ps); ``scan_enable`` reach 4.72 ns at SS,
+                                       2.75 ns at FF
+scan shift tile, reset-x  08:32        SCAN SHIFT PASS (8 chains), RESET X PASS (RTL and
+                                       both synthesized netlists)
+cluster slack check       09:09        in the full ``signoff run``, started 08:10: 30 of 34
+                                       items passed; the four failures are the pending
+                                       rows setup/func/SS and output_hold/shift at SS, TT
+                                       and FF, under which nothing failed any more
 ========================  ===========  =====================================================
+
+- The flat timing misses: the functional setup misses are request-port
+  input registers (``gen_port[2].u_port.in_data[43]`` -22.4 ps,
+  ``gen_port[1].u_port.in_data[31]`` -21.8 ps), timed from the flat
+  netlist's mean clock arrival; the functional hold miss at FF runs from
+  ``u_tile4``'s result register into ``u_res_xbar.gen_mid[4].result[19]``;
+  the shift-mode misses at FF run from ``ring_rst_tile[3]_reg`` into
+  ``u_tile3``'s registers (-4.6 to -1.3 ps), and ``scan_out[3]`` reads
+  -0.5 ps.
+- The global route padded 37 inputs in the shift mode and none were left
+  under a margin; the tree stage's shift hold repair, which now sees the
+  paths from ``ring_clk`` registers to the scan outputs, had taken the
+  shift mode from -150.9 to +10.0 ps.
 
 Run 41
 ------

@@ -49,6 +49,7 @@ run    level        commit     stage reached    WNS      TNS        hold     ove
 39     both         068fce8+   sign-off         +10.2    0          -0.9     0         0 (DRT)   222,809 um2, 64%    make-signoff.rst
 40     both         7170612    finish           -3.3     -3.3       +4.2     0         1 (DRT)   222,803 um2, 64%    make-signoff.rst
 41     lpm_cluster  32232a3    wire ECO route   n/a      n/a        n/a      n/a       1 (DRT)   not recorded        make-signoff.rst
+42     both         b95c77c    sign-off         +10.3    0          +3.2     0         1 (DRT)   222,805 um2, 64%    make-signoff.rst
 =====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
 
 Run 30 is run 29's global route taken through the detailed route, the swap
@@ -85,7 +86,10 @@ finish stage's (hold at FF; the swap ECO stage read -10.7 ps at SS), and its
 one router marker is against the guide ring. Run 41 is the wire ECO of commit 32232a3 on run
 40's route: 394 hold pads, a detailed route of 3 h ending on one marker
 against the guide ring, which that commit's script did not take as met, so
-no database was written and no timing was read after it. Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
+no database was written and no timing was read after it. Run 42 is the tile and the
+top of commit b95c77c built with ``make top`` from an empty build folder on a
+replaced machine; its setup and hold figures are the finish stage's (hold at
+FF), and sign-off's slack check found no failing endpoint. Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
 (tile-backend.rst, third pass). Runs 19 and 20 rebuilt the top on run 18's
 tile views; run 20's worst setup paths are four ``scan_out`` pins in the
 functional mode (see top-backend.rst). Run 21 ended with five markers against

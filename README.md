@@ -11,59 +11,35 @@ are written over a 100 MHz control ring. The design is in ASAP7 at 1.0 GHz
 (SS, 0.63 V, 100 C).
 
 **The design is not signed off.** The tile is: SIGNOFF PASS with 29 checks,
-and with the release bars too. It was rebuilt from the committed files in
-run 40 and came out identical to release 1.0's tile (its LEF and its three
-timing views byte for byte). The cluster is not signed off, and its current
-RTL has not been laid out to GDS. Two rules of the interface were broken at
-the cluster's ports and are mended in the RTL (RTL freeze, below): the ring
-master took the next command while its response's last flit still waited,
-and the request and ring ports could accept a transfer at the fourth edge
-after their reset pin fell, into logic already in reset. Run 40 rebuilt the
-top on that RTL, on a machine that routed about twice as slowly as run 39's
-(3 h 30 min for the detailed route, one marker against the guide ring, taken
-as met). In its finish stage setup misses by 3.3 ps at SS at a request
-input (`gen_port[1].u_port.in_data[31]`), as the port registers now spread
-40.1 ps, and hold is met at both corners (+4.2 ps at FF; the ring inputs
-that failed run 39's sign-off at +5.4 ps after the ECO). The swap ECO stage
-had read hold -10.7 ps at SS at `u_tile4/scan_in[6]` and -10.2 ps at
-`u_tile0/scan_in[6]`, the southern tiles' scan heads, which no pad could
-reach at global route; the finish stage reads them at +4.9 and +5.5 ps, a
-difference not traced. The global route now pads those tile pins too
-(commit 2b42378), not yet run. Flat timing fails: setup -38.1 ps in the
-functional mode at SS, hold -2.0 ps in it at FF, and hold -76.2 ps at SS
-and -81.0 ps at FF in the shift mode at `scan_out[3]`, where the top's
-chain 3 now ends on a tile pin register clocked early from `u_tile4`'s ring
-feed (runs/make-signoff.rst, Run 40). The top's 68 chains shift clean.
-Sign-off's slack check alone (`signoff run --only slack`) on run 40 passed
-26 of 33 items: every register hold item is met at every corner (the ring
-inputs and the tile heads included), and it fails setup by 6.3 ps at SS at
-that request input and output hold at `scan_out[3]` in the shift mode by
-64.5 ps at SS, 61.1 ps at TT and 60.5 ps at FF. These misses are the rows
-of `signoff/pending`. The full sign-off run and `make ir-top` were not run
-on run 40.
-
-The last complete cluster layout is run 39, of the RTL before commit
-ce9143d: the top of commit 068fce8 with the swap ECO of commit 6f065b3, on a
-rebuild of the signed-off tile, built in steps with `THREADS=14
-ROUTE_THREADS=14` (runs/make-signoff.rst and runs/top-closure.rst, Release
-1.1). Its `signoff run` failed slack on hold at FF, -0.9 ps in both modes at
-three endpoints, the worst from the ring input `ring_in_data[4]` into the
-ring master's word register `u_ring_master.gen_word[2].word[4]`, a path of
-RVT cells only that the swap ECO cannot slow and that read +0.3 ps in the
-flow's finish stage. The run ended SIGNOFF FAIL with 28 checks passed,
-failed: slack and record (runs/signoff.csv, since renewed from run 39);
-DRC, LVS, routing, clocks, electrical, IR, power, function and levels
-passed (runs/make-signoff.rst, Run 39). The global route now pads every
-register input with a hold path from an input port to 25 ps, above that
-path's move of 11.1 ps from the global route to sign-off; run 40's route
-will show whether that closes it.
-
-The cluster figures below are run 39's, of the earlier RTL; the tile's are
-run 40's, equal to runs 36 and 39.
+and with the release bars too. Run 42 rebuilt it from the committed files on
+a replaced machine, identical to release 1.0's tile (its LEF and its timing
+views byte for byte), and its sign-off run passed again. The cluster's
+current RTL was laid out to GDS in run 42, from an empty build folder with
+`make top`. That RTL mends two rules of the interface that were broken at the
+cluster's ports (RTL freeze, below): the ring master took the next command
+while its response's last flit still waited, and the request and ring ports
+could accept a transfer at the fourth edge after their reset pin fell, into
+logic already in reset. Run 42's flow reads the shift mode in every stage
+without the functional files' exceptions, as sign-off reads it, and its
+global route pads output ports and the tiles' scan inputs: on run 40 a false
+path of the functional files had hidden a shift-mode output hold miss of
+64.5 ps at `scan_out[3]` from every stage. The detailed route took 2 h 07 min
+on 14 threads and ended on one marker against the guide ring, taken as met;
+the swap ECO and the finish stage agree at setup +10.3 ps at SS and hold
++3.2 ps at FF. Sign-off's slack check on run 42 finds no failing endpoint
+in either mode at any corner; its only failures were the four pending rows
+of run 40's misses, which no longer had anything under them and are gone.
+The cluster's full sign-off run on run 42 is recorded in
+runs/make-signoff.rst, Run 42. Still open: the port registers spread 40.7 ps
+against the specification's 30 ps, and flat timing fails (setup -22.4 ps at
+SS in the functional mode at request-port input registers, hold -7.7 ps at
+FF in it and -4.6 ps at FF in the shift mode at paths that cross into a
+tile). Both are rows of `signoff/pending` under keys of the project's own.
+The top's 68 chains shift clean.
 
 <img src="runs/lpm_cluster_routed.png" width="180" alt="routed lpm_cluster: eight tiles beside the spine, ports at the south edge, the monitor keep-out in the spine">
 
-The routed cluster of run 40 (`runs/lpm_cluster_routed.png`, written by
+The routed cluster of run 42 (`runs/lpm_cluster_routed.png`, written by
 `flow/top/final_report.tcl`): the tiles on both sides of the spine, the
 ports' logic at its south end and the monitor's keep-out a third of the way
 up.
@@ -119,7 +95,7 @@ Closed on run 39:
 - The review of the closing plan, CR-1 to CR-5, is in doc/design_review.rst
   with the run or test that closes each.
 
-Changed since run 39, on the current RTL and flow:
+Changed since run 39, laid out in run 42:
 
 - The two port defects above, each with a bench check that fails on the
   RTL before commit ce9143d (doc/verification.rst).
@@ -139,33 +115,51 @@ Changed since run 39, on the current RTL and flow:
   budgets count from the same register as in sign-off (commits 32232a3 and
   b95c77c).
 
+Closed on run 42:
+
+- Setup at the request inputs. The swap ECO and the finish stage read the
+  parasitics before the constraints, so the port budgets count from the
+  register that sign-off counts from: on run 40's route
+  `gen_port[1].u_port.in_data[31]` read +10.7 ps in the ECO with the
+  constraints read first and -3.3 ps with the parasitics first, as the
+  finish stage read it, and the ECO left it alone (sign-off: -6.3 ps).
+  Run 42's ECO and finish agree at +10.3 ps.
+- Output hold at `scan_out[3]` in the shift mode (-64.5 ps at SS on run 40):
+  every stage now times the shift mode without the functional files' false
+  path from `ring_clk` to the scan outputs, the tree stage's shift hold
+  repair and the global route's pads reach output ports, and sign-off's
+  slack check passes every output hold item.
+- Flat timing's shift mode at SS passes (+3.3 ps; run 40: -76.2 ps at
+  `scan_out[3]`).
+
 Open:
 
-- The full sign-off run and `make ir-top` of a layout of the current RTL.
-  Run 40 is routed and finished; its slack check, flat timing and top scan
-  shift ran.
-- Setup -6.3 ps at SS at `gen_port[1].u_port.in_data[31]` and output hold
-  at `scan_out[3]` in the shift mode (-64.5 ps at SS) on run 40, in
-  `signoff/pending` under the sign-off's keys. Run 39's hold miss at the
-  ring inputs is met on run 40.
-- The port registers spread 40.1 ps at SS on run 40's routed parasitics
-  (run 39: 33.3 ps), over the specification's 30 ps, in `signoff/pending`
-  under a key of the project's own; 36.4 ps at run 40's global route. The balancing brings
-  every register of a clock to the latest one and does not aim at the port
-  registers' own spread. Sign-off's own port skew check passed on run 39:
-  19.6 ps from the mean at SS against 50 ps.
-- Flat timing fails on run 40 (the status paragraph above). On run 39 its
-  functional setup miss came from the flat netlist's mean clock arrival,
-  which counts the tiles' registers too and moved the port budgets'
-  reference 24.6 ps from the top's own, and its hold miss at FF from a tile
-  result register read 12 ps worse flat than with the tile's fast view,
-  which is not explained yet.
-- Thin margins on run 39: hold +0.3 ps at FF on the ring side
-  (`u_ring_master.gen_word[2].word[4]`) in the finish stage, the swap ECO
-  aiming at 0 ps for hold; the route moved scan-input hold by up to 58.2 ps
-  (33.6 ps apart from one ring-side step), more than the 30 ps margin; the
-  faster heads left `u_tile0/scan_in[6]` at +6.2 ps of shift-mode hold at
-  global route, where no pad reaches a tile pin.
+- The port registers spread 40.7 ps at SS on run 42's routed parasitics
+  (run 40: 40.1 ps), over the specification's 30 ps, in `signoff/pending`
+  under a key of the project's own; 35.7 ps at run 42's global route. The
+  balancing brings every register of a clock to the latest one and does not
+  aim at the port registers' own spread.
+- Flat timing fails on run 42: setup -22.4 ps at SS in the functional mode
+  at request-port input registers, where the flat netlist's mean clock
+  arrival, which counts the tiles' registers, moves the port budgets'
+  reference from the top's own (run 39: 24.6 ps); hold -1.3 ps at SS and
+  -7.7 ps at FF in the functional mode, the latter from `u_tile4`'s result
+  register into `u_res_xbar.gen_mid[4].result[19]`; and hold at FF in the
+  shift mode, -4.6 ps from `ring_rst_tile[3]_reg` into `u_tile3`'s
+  registers and -0.5 ps at `scan_out[3]`. Each level's own timing, with the
+  tile's fast view, meets hold at these paths; why the flat reading is worse
+  at a tile's pins is not explained yet.
+- The swap ECO of run 40 read hold -10.7 ps at `u_tile4/scan_in[6]` where
+  the finish stage read +4.9 ps. The ECO then read the constraints before
+  the parasitics, which moves a port-fed path's arrival with the reference
+  register, as at `in_data[31]`; on run 42 the two stages read the same
+  worst figures, but that tile pin was not compared.
+- Thin margins on run 42: hold +3.2 ps at FF in the finish stage
+  (`u_res_xbar.gen_mid[2].result[28]`/SI), the swap ECO aiming at 0 ps for
+  hold. The global route and the tree stage still read the constraints
+  before their parasitic estimates, so their port budgets count from the
+  register nearest the mean clock arrival on the timing without wires; the
+  ports' hold margin of 25 ps at global route covers the move seen so far.
 - The wire ECO (`make eco-wires-top`, `flow/top/eco_wires.tcl`) stays in
   the tree outside the default chain. It last ran at commit 32232a3, on run
   40's route (run 41): 394 hold pads, among them nine at `scan_out[3]`, and
@@ -175,23 +169,23 @@ Open:
   1d128d2 takes such markers as met, and commit b95c77c gives it the global
   route's pad selection; it has not run since. The global route now pads
   what it padded, ahead of the route.
-- Run 39 is not a `make signoff` from a fresh clone with an empty build
-  folder, which takes about five and a half hours. The cluster's `--release` run was stopped once its slack check had failed as the sign-off run's did; the tile's passed.
-- `make handoff` was not run on run 39; the hand-off views were last read
-  back on run 36. Sign-off's DRC passed on 720 of the die's 3,600 windows,
-  and again on another 720 with `--seed 2`; the draw with seed 3 did not
-  finish in this session.
-- The top's detailed route took 1 h 49 min on 14 threads in run 39, with a
-  peak of 39.8 GB, its first two passes 51 minutes of it; nothing was cut.
-  On run 40's machine (15 cores at 2.0 GHz) its first pass alone took
-  52 minutes against 20.
+- Run 42 is not a `make signoff` from a fresh clone: the tile and the top
+  were built with `make top` in the repository's own checkout from an empty
+  build folder, and the sign-off runs, simulations, flat timing and `make
+  ir-top` were started by hand on that build. Neither level's `--release`
+  run was made on run 42.
+- `make handoff` was not run on run 42; the hand-off views were last read
+  back on run 36.
+- The top's detailed route took 2 h 07 min on 14 threads in run 42 (15
+  cores at 2.45 GHz), with a peak of 38.5 GB, its first pass 27 minutes of
+  it; run 40's took 3 h 30 min on 15 cores at 2.0 GHz, run 39's 1 h 49 min.
 - The router's own DRC check without the guide ring finds 14 markers round
   the keep-out on run 39's route, twelve of them at M5 wire ends just below
   the ring's former edge, where the route had none (runs/top-closure.rst,
   Markers round the keep-out).
 - The M4 spacing markers that sign-off found at (188.09, 156.61) um in the
-  second build of release 1.0 could not be read: that build is gone. Run
-  39's DRC and routing checks pass.
+  second build of release 1.0 could not be read: that build is gone. The
+  DRC checks of runs 39 and 42 pass.
 - The tile keeps `optimize_mirroring` in its placement and tree stages, as
   signed off; its builds so far are identical. Its result depends on the
   build folder's path, not only on its inputs: the same placement stage run
