@@ -291,9 +291,9 @@ The chip must therefore change ``scan_enable`` only while both clocks are
 stopped, and start them again only after it has settled at every pin. Flat
 timing's shift runs measure that settling time with the case analysis lifted
 (``make flat-timing-top`` prints ``scan_enable reach``). Over the whole
-cluster it is 4.76 ns at SS and 2.79 ns at FF, to
-``u_tile3/g_level[7].u_level.node_exit_sum[35]``, of which 1.84 ns at SS
-lies inside the tile (run 40).
+cluster it is 4.72 ns at SS and 2.75 ns at FF, to
+``u_tile3/g_level[7].u_level.node_exit_sum[35]`` (run 42), of which 1.84 ns
+at SS lies inside the tile (run 40).
 
 Scan heads and tails
 --------------------
@@ -474,33 +474,38 @@ make-signoff run 36, clean checkout of commit       tile SIGNOFF PASS (28 passed
 run 39, top of commit 068fce8 on the same tile      tile SIGNOFF PASS (29 passed; with the release bars too);
                                                     cluster: slack failed on hold at FF, -0.9 ps at three
                                                     ring input paths (runs/make-signoff.rst, Run 39)
+run 42, tile and top of commit b95c77c, the         tile SIGNOFF PASS (29 passed); cluster: slack failed
+current RTL                                         only on four pending rows with nothing under them,
+                                                    which are gone (runs/make-signoff.rst, Run 42)
 ==================================================  ===========================================================
 
-Run 39 closes run 36's two misses: ``scan_out[29]`` has +52.6 ps of output
-setup in the finish stage, its tail rebuilt as planned repeaters (Scan heads
-and tails), and the scan inputs' hold is met in both modes. Its own misses:
+Run 42 closes run 40's two misses: setup at the request inputs and output
+hold at ``scan_out[3]`` in the shift mode, for which every stage now reads
+the shift mode without the functional files' exceptions and the global route
+pads output ports. Its own misses, rows of ``signoff/pending`` under keys of
+the project's own:
 
 =================================  =====================================================================
 check                              miss
 =================================  =====================================================================
-cluster hold, func and shift       -0.9 ps at FF, 3 endpoints: ``ring_in_data[4]`` and its neighbours
-                                   through RVT gates into the ring master's word registers, +0.3 ps in
-                                   the finish stage
-port register spread               33.3 ps at SS on routed parasitics, over the specification's 30 ps
-flat timing                        func SS setup -14.1 ps at a port register (the flat mean arrival
-                                   counts the tiles' registers), func FF hold -4.5 ps from a tile's
-                                   result register into the result crossbar
+port register spread               40.7 ps at SS on routed parasitics, over the specification's 30 ps
+flat timing                        func SS setup -22.4 ps at request-port input registers (the flat mean
+                                   arrival counts the tiles' registers); func FF hold -7.7 ps from a
+                                   tile's result register into the result crossbar; shift FF hold
+                                   -4.6 ps from a tile pin register into ``u_tile3``
 =================================  =====================================================================
 
 Beyond the pending rows these items are open:
 
 * The wire ECO on the routed top (``make eco-wires-top``, with
-  ``TOP_WIRE_ECO_SCOPE=hold`` for hold pads only) has not completed a route:
-  twice it stopped on pins without access point (DRT-1231), and once its
-  route reached 34.4 GB in its first pass and was ended for memory. It runs
-  only with ``TOP_WIRE_ECO=1``.
+  ``TOP_WIRE_ECO_SCOPE=hold`` for hold pads only) has not completed a run:
+  twice it stopped on pins without access point (DRT-1231), once its route
+  reached 34.4 GB in its first pass and was ended for memory, and at commit
+  32232a3 its route ended on one marker against the guide ring that its
+  script then did not take as met (run 41). It runs only with
+  ``TOP_WIRE_ECO=1``; run 42 did not need it.
 * The views in this document come from run 36 (``make handoff``, 46 checks);
-  ``make handoff`` was not run on run 39.
+  ``make handoff`` was not run on runs 39 and 42.
 * The tile itself is signed off (runs 27, 36 and 39, SIGNOFF PASS).
 * The limits of the table format (level-0 capacity and the linear VPC hash)
   are listed in *nimba-lpm specification*, section Known weaknesses. They

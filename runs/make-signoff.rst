@@ -93,6 +93,15 @@ cluster slack check       09:09        in the full ``signoff run``, started 08:1
                                        items passed; the four failures are the pending
                                        rows setup/func/SS and output_hold/shift at SS, TT
                                        and FF, under which nothing failed any more
+cluster ``signoff run``   running      by 09:37: passed lock, size, design, structure,
+                                       equiv, rtl, crossings, placement, bench, gatesim,
+                                       coverage, grid, mutants, macros, LVS, power, DRC,
+                                       parasitics, electrical and corners; failed slack as
+                                       above; routing, clocks, IR and the rest had not
+                                       reported
+``make ir-top``           09:29        8 of 8 sites within 3% at 1.25 times peak, the worst
+                                       ``u_tile5`` on VSS at 2.05%; the top's own grid
+                                       3.48% on VDD south of the monitor keep-out
 ========================  ===========  =====================================================
 
 - The flat timing misses: the functional setup misses are request-port

@@ -225,7 +225,7 @@ painter = pya.QPainter(page)
 painter.setRenderHint(pya.QPainter.Antialiasing, True)
 painter.setPen(pya.QColor(0, 0, 0))
 label(painter, LEFT, 30, f"lpm_cluster static IR drop at {data['peak_scale']:g} x peak "
-      f"({data['peak_mw']:.1f} mW at peak, estimate)", 16, bold=True)
+      f"({data['peak_mw']:.1f} mW at peak, the sustained workload's)", 16, bold=True)
 label(painter, LEFT, 52, "the top grid's drop, and inside each tile site the top's drop at the site plus the tile's own", 13)
 for index, net in enumerate(("VDD", "VSS")):
     draw_rail(painter, LEFT + index * (die_width + GAP), net, data["rails"][net])

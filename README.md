@@ -34,7 +34,11 @@ runs/make-signoff.rst, Run 42. Still open: the port registers spread 40.7 ps
 against the specification's 30 ps, and flat timing fails (setup -22.4 ps at
 SS in the functional mode at request-port input registers, hold -7.7 ps at
 FF in it and -4.6 ps at FF in the shift mode at paths that cross into a
-tile). Both are rows of `signoff/pending` under keys of the project's own.
+tile). At 1.25 times the measured peak power, `make ir-top` finds every
+tile site within the 3% limit (2.05% at worst), but the top's own grid at
+3.48% at one place just south of the monitor keep-out, and the tile's own
+grid over the plan's 0.5% share at 0.58% (IR at the tile sites, below). Each
+of these is a row of `signoff/pending` under a key of the project's own.
 The top's 68 chains shift clean.
 
 <img src="runs/lpm_cluster_routed.png" width="180" alt="routed lpm_cluster: eight tiles beside the spine, ports at the south edge, the monitor keep-out in the spine">
@@ -63,8 +67,8 @@ up.
 | port register spread, top | at most 30 ps on routed parasitics | 33.3 ps at SS, 21.2 ps at FF (552 registers); 28.9 ps at global route | finish stage's report |
 | scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the cluster shift clean (lengths 662 to 1,466) | `make scan-shift-tile`, `make scan-shift-top` |
 | power, sustained workload | | tile 47.1 mW; cluster 400.8 mW, of which 377.1 mW are the eight tiles at their own run's 47.1 mW each | sign-off power check |
-| static IR, tile share | at most 0.5% | 0.30% | tile sign-off run |
-| static IR at 1.25 x peak, cluster | at most 3% per rail | the top's own grid at its measured power: 1.40% (9.80 mV, sign-off IR check); `make ir-top` at the tile sites now takes the sustained run's measured power and has not run on a layout yet (run 36, on estimated power: at most 1.60%) | cluster sign-off IR check; `make ir-top` |
+| static IR, tile share | at most 0.5% | 0.30% in the tile's sign-off IR check; 0.58% on VDD and 0.50% on VSS in `make ir-top`'s analysis of the tile with the measured power of each instance | tile sign-off run; `make ir-top` |
+| static IR at 1.25 x peak, cluster | at most 3% per rail | the eight tile sites at most 2.05% (`u_tile5`, VSS); the top's own grid 3.48% on VDD and 3.42% on VSS at one place south of the monitor keep-out, over the limit; the cluster's sign-off IR check in runs/make-signoff.rst, Run 42 | `make ir-top`; cluster sign-off IR check |
 
 ## Closed and open
 
@@ -280,25 +284,31 @@ tile outlines as placed, the monitor keep-out and each rail's worst point.
 One grid pattern in the tile abstract serves all eight sites, the two beside
 the monitor included.
 
-The script has not yet run on a layout with the measured power. The table
-below is run 36's, when it still estimated the power from an activity of 0.2
-and 3 and 5 mW a bank read (40.4 mW a tile and 358.4 mW for the cluster,
-against the 47.1 and 400.8 mW that sign-off measured); the worst site was
-`u_tile5` on VSS at 11.20 mV (1.60%).
+On run 42, with the tile at 47.1 mW (37.3 mW of it in the SRAMs) and the
+cluster at 400.9 mW, every site is within the limit, the worst `u_tile5` on
+VSS at 14.36 mV (2.05%). The tile's own drop is 4.06 mV on VDD and 3.53 mV on
+VSS at the workload's power (0.58% and 0.50%), over and at the plan's 0.5%
+share for the tile's grid, while the tile's sign-off IR check reads 0.30%;
+the top's share is at most 1.14% against its 1.9%.
 
 | site | VDD top | VDD tile | VDD total | VSS top | VSS tile | VSS total |
 |---|---|---|---|---|---|---|
-| u_tile0 | 7.51 mV | 2.74 mV | 10.25 mV (1.46%) | 8.42 mV | 2.56 mV | 10.98 mV (1.57%) |
-| u_tile1 | 7.39 mV | 2.74 mV | 10.13 mV (1.45%) | 8.46 mV | 2.56 mV | 11.02 mV (1.57%) |
-| u_tile2 | 7.46 mV | 2.74 mV | 10.20 mV (1.46%) | 8.47 mV | 2.56 mV | 11.03 mV (1.58%) |
-| u_tile3 | 7.32 mV | 2.74 mV | 10.05 mV (1.44%) | 8.46 mV | 2.56 mV | 11.02 mV (1.57%) |
-| u_tile4 | 7.10 mV | 2.74 mV | 9.84 mV (1.41%) | 8.62 mV | 2.56 mV | 11.18 mV (1.60%) |
-| u_tile5 | 7.13 mV | 2.74 mV | 9.87 mV (1.41%) | 8.64 mV | 2.56 mV | 11.20 mV (1.60%) |
-| u_tile6 | 7.20 mV | 2.74 mV | 9.94 mV (1.42%) | 8.55 mV | 2.56 mV | 11.11 mV (1.59%) |
-| u_tile7 | 7.09 mV | 2.74 mV | 9.83 mV (1.40%) | 8.52 mV | 2.56 mV | 11.08 mV (1.58%) |
+| u_tile0 | 8.65 mV | 5.08 mV | 13.72 mV (1.96%) | 9.68 mV | 4.41 mV | 14.10 mV (2.01%) |
+| u_tile1 | 8.51 mV | 5.08 mV | 13.59 mV (1.94%) | 9.73 mV | 4.41 mV | 14.14 mV (2.02%) |
+| u_tile2 | 8.56 mV | 5.08 mV | 13.63 mV (1.95%) | 9.71 mV | 4.41 mV | 14.13 mV (2.02%) |
+| u_tile3 | 8.39 mV | 5.08 mV | 13.46 mV (1.92%) | 9.70 mV | 4.41 mV | 14.11 mV (2.02%) |
+| u_tile4 | 8.18 mV | 5.08 mV | 13.25 mV (1.89%) | 9.92 mV | 4.41 mV | 14.34 mV (2.05%) |
+| u_tile5 | 8.21 mV | 5.08 mV | 13.28 mV (1.90%) | 9.94 mV | 4.41 mV | 14.36 mV (2.05%) |
+| u_tile6 | 8.26 mV | 5.08 mV | 13.34 mV (1.91%) | 9.80 mV | 4.41 mV | 14.21 mV (2.03%) |
+| u_tile7 | 8.13 mV | 5.08 mV | 13.21 mV (1.89%) | 9.76 mV | 4.41 mV | 14.18 mV (2.03%) |
 
-The bump plan is `flow/bumps/lpm_cluster.bumps.csv`, written by
-`flow/bumps/bump_plan.py`.
+The figures are at 1.25 times peak. Outside the tile sites the top's own
+grid is over the limit at one place: just south of the monitor keep-out in
+the spine, where the four bumps round the monitor carry its own `VDD_MON`
+and the densest logic of the top lies, it drops 24.34 mV on VDD (3.48%) and
+23.92 mV on VSS (3.42%). The requirement asks for 3% flat across the
+cluster, and `make ir-top` passes or fails on the eight sites only, so this
+miss is a row of `signoff/pending` under a key of the project's own.
 
 ## Hand-off views
 
