@@ -93,12 +93,10 @@ cluster slack check       09:09        in the full ``signoff run``, started 08:1
                                        items passed; the four failures are the pending
                                        rows setup/func/SS and output_hold/shift at SS, TT
                                        and FF, under which nothing failed any more
-cluster ``signoff run``   running      by 09:37: passed lock, size, design, structure,
-                                       equiv, rtl, crossings, placement, bench, gatesim,
-                                       coverage, grid, mutants, macros, LVS, power, DRC,
-                                       parasitics, electrical and corners; failed slack as
-                                       above; routing, clocks, IR and the rest had not
-                                       reported
+cluster ``signoff run``   10:15        SIGNOFF FAIL: 26 passed; failed routing, slack,
+                                       levels and record; DRC, LVS, IR, power, clocks,
+                                       electrical, SDC, function, coverage and mutants
+                                       pass
 ``make ir-top``           09:29        8 of 8 sites within 3% at 1.25 times peak, the worst
                                        ``u_tile5`` on VSS at 2.05%; the top's own grid
                                        3.48% on VDD south of the monitor keep-out
@@ -112,6 +110,16 @@ cluster ``signoff run``   running      by 09:37: passed lock, size, design, stru
   the shift-mode misses at FF run from ``ring_rst_tile[3]_reg`` into
   ``u_tile3``'s registers (-4.6 to -1.3 ps), and ``scan_out[3]`` reads
   -0.5 ps.
+- The cluster run's four failures are not the layout's. Slack failed on
+  the stale pending rows alone (above). The routing check's process was
+  ended by the kernel's out-of-memory killer after 2 h 03 min, at 18.4 GB,
+  when a second sign-off run (``--only size,placement,slack --record``) was
+  started beside it. Levels failed because no tile run had judged the tile's
+  GDS: ``make tile`` and ``make top`` had been started side by side, and the
+  top's build wrote the tile's GDS again at 08:08, after the tile's sign-off
+  run had judged the first one (the same layout, with another date in its
+  header). Without the tile's run the power check counted the top's own
+  cells alone (23.8 mW), so record failed on power against 401.2 mW.
 - The global route padded 37 inputs in the shift mode and none were left
   under a margin; the tree stage's shift hold repair, which now sees the
   paths from ``ring_clk`` registers to the scan outputs, had taken the

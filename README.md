@@ -29,8 +29,13 @@ the swap ECO and the finish stage agree at setup +10.3 ps at SS and hold
 +3.2 ps at FF. Sign-off's slack check on run 42 finds no failing endpoint
 in either mode at any corner; its only failures were the four pending rows
 of run 40's misses, which no longer had anything under them and are gone.
-The cluster's full sign-off run on run 42 is recorded in
-runs/make-signoff.rst, Run 42. Still open: the port registers spread 40.7 ps
+The cluster's full sign-off run on run 42 ended SIGNOFF FAIL with 26 checks
+passed, DRC, LVS, IR, power, clocks and electrical among them. Its four
+failures came from how it was run, not from the layout: slack on the stale
+rows, routing on a process that the kernel ended for memory when a second
+sign-off run was started beside it, and levels and record on the tile's GDS
+written again by the top's build after the tile's run had judged it
+(runs/make-signoff.rst, Run 42). Still open: the port registers spread 40.7 ps
 against the specification's 30 ps, and flat timing fails (setup -22.4 ps at
 SS in the functional mode at request-port input registers, hold -7.7 ps at
 FF in it and -4.6 ps at FF in the shift mode at paths that cross into a
@@ -68,7 +73,7 @@ up.
 | scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the cluster shift clean (lengths 662 to 1,466) | `make scan-shift-tile`, `make scan-shift-top` |
 | power, sustained workload | | tile 47.1 mW; cluster 400.8 mW, of which 377.1 mW are the eight tiles at their own run's 47.1 mW each | sign-off power check |
 | static IR, tile share | at most 0.5% | 0.30% in the tile's sign-off IR check; 0.58% on VDD and 0.50% on VSS in `make ir-top`'s analysis of the tile with the measured power of each instance | tile sign-off run; `make ir-top` |
-| static IR at 1.25 x peak, cluster | at most 3% per rail | the eight tile sites at most 2.05% (`u_tile5`, VSS); the top's own grid 3.48% on VDD and 3.42% on VSS at one place south of the monitor keep-out, over the limit; the cluster's sign-off IR check, which counts the top's own cells alone (23.8 mW) and not the tiles' current through the top's grid, 1.34% on VDD | `make ir-top`; cluster sign-off IR check |
+| static IR at 1.25 x peak, cluster | at most 3% per rail | the eight tile sites at most 2.05% (`u_tile5`, VSS); the top's own grid 3.48% on VDD and 3.42% on VSS at one place south of the monitor keep-out, over the limit; the cluster's sign-off IR check 1.34% on VDD, loaded with the top's own 23.8 mW and not the tiles' current through the top's grid | `make ir-top`; cluster sign-off IR check |
 
 ## Closed and open
 
@@ -306,9 +311,9 @@ The figures are at 1.25 times peak. Outside the tile sites the top's own
 grid is over the limit at one place: just south of the monitor keep-out in
 the spine, where the four bumps round the monitor carry its own `VDD_MON`
 and the densest logic of the top lies, it drops 24.34 mV on VDD (3.48%) and
-23.92 mV on VSS (3.42%). Sign-off's IR check of the cluster passes there
-(1.34% on VDD), since it loads the top's grid with the top's own 23.8 mW and
-not with the 377.1 mW that the tiles draw through it. The requirement asks for 3% flat across the
+23.92 mV on VSS (3.42%). Sign-off's IR check of the cluster passed on run
+42 at 1.34% on VDD, with the top's grid loaded by the top's own 23.8 mW and
+not by the 377.1 mW that the tiles draw through it. The requirement asks for 3% flat across the
 cluster, and `make ir-top` passes or fails on the eight sites only, so this
 miss is a row of `signoff/pending` under a key of the project's own.
 
