@@ -474,9 +474,11 @@ make-signoff run 36, clean checkout of commit       tile SIGNOFF PASS (28 passed
 run 39, top of commit 068fce8 on the same tile      tile SIGNOFF PASS (29 passed; with the release bars too);
                                                     cluster: slack failed on hold at FF, -0.9 ps at three
                                                     ring input paths (runs/make-signoff.rst, Run 39)
-run 42, tile and top of commit b95c77c, the         tile SIGNOFF PASS (29 passed); cluster: slack failed
-current RTL                                         only on four pending rows with nothing under them,
-                                                    which are gone (runs/make-signoff.rst, Run 42)
+run 42, tile and top of commit b95c77c, the         tile SIGNOFF PASS (29 passed); cluster SIGNOFF FAIL:
+current RTL                                         26 passed; slack failed only on four pending rows
+                                                    with nothing under them, which are gone; routing,
+                                                    levels and record failed on how the run was made
+                                                    (runs/make-signoff.rst, Run 42)
 ==================================================  ===========================================================
 
 Run 42 closes run 40's two misses: setup at the request inputs and output
