@@ -97,6 +97,12 @@ cluster ``signoff run``   10:15        SIGNOFF FAIL: 26 passed; failed routing, 
                                        levels and record; DRC, LVS, IR, power, clocks,
                                        electrical, SDC, function, coverage and mutants
                                        pass
+cluster slack, again      10:45        ``signoff run --only size,placement,slack --record``
+                                       with the stale rows gone: SIGNOFF PARTIAL, slack 30
+                                       of 30 items passed (setup +7.8 ps, hold +3.2 ps);
+                                       runs/signoff.csv renewed from it
+tile ``signoff run``,     10:42        SIGNOFF PASS, 29 passed, on the tile GDS that the top's
+again                                  build wrote
 ``make ir-top``           09:29        8 of 8 sites within 3% at 1.25 times peak, the worst
                                        ``u_tile5`` on VSS at 2.05%; the top's own grid
                                        3.48% on VDD south of the monitor keep-out
