@@ -57,21 +57,21 @@ up.
 
 ## Targets and results
 
-| target | specification | measured (cluster: run 39, tile: run 40) | where |
+| target | specification | measured (run 42) | where |
 |---|---|---|---|
 | core clock, tile | 1.0 GHz at SS, hold at FF | setup +14.2 ps at SS, hold +10.6 ps at FF, in both modes | tile sign-off run |
-| core clock, cluster | 1.0 GHz at SS, hold at FF | every setup endpoint met at SS in both modes, registers and ports (finish stage: register setup +10.2 ps, `scan_out[29]` +52.6 ps); hold -0.9 ps at FF in both modes, 3 of 13,339 endpoints, the worst from `ring_in_data[4]` into `u_ring_master.gen_word[2].word[4]` | cluster sign-off run |
-| flat timing, both netlists | the same | func SS: setup -14.1 ps (`gen_port[3].u_port.in_data[20]`), hold +5.6 ps; func FF: hold -4.5 ps (`u_res_xbar.gen_mid[5].result[14]`); shift SS: hold +9.0 ps; shift FF: hold +2.3 ps | `make flat-timing-top` |
+| core clock, cluster | 1.0 GHz at SS, hold at FF | every endpoint met in both modes at every corner: setup +7.8 ps, hold +3.2 ps (finish stage: setup +10.3 ps at SS, hold +3.2 ps at FF, worst `scan_out` setup +30.8 ps) | cluster slack check |
+| flat timing, both netlists | the same | func SS: setup -22.4 ps (`gen_port[2].u_port.in_data[43]`), hold -1.3 ps; func FF: hold -7.7 ps (`u_res_xbar.gen_mid[4].result[19]`); shift SS: hold +3.3 ps; shift FF: hold -4.6 ps (into `u_tile3` from `ring_rst_tile[3]_reg`) | `make flat-timing-top` |
 | lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | sign-off bench, both levels |
 | latency at LEVELS = 10 | at most 47 cycles | 44 | sign-off bench |
 | hot tile | one lookup per cycle | 1,000 per 1,000 cycles | sign-off bench |
 | coverage | 90% of lines and branches | tile 99.4% and 96.3% with the tile ring bench, cluster 98.2% and 94.4% on the current RTL | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100% with the tile ring bench, cluster 100% and 90% on the current RTL | sign-off mutant check |
 | cells, tile | at most 56,000 | 19,084 logic cells (20,237 at synthesis), 29,145 placed with fill, taps and buffers | tile sign-off run |
-| cells, top | at most 30,000 | 23,097 logic cells (25,294 at synthesis), 40,656 placed with the tree, repair buffers, 2,056 hold pads and 544 scan repeaters (run 36: 39,014) | cluster sign-off run |
+| cells, top | at most 30,000 | 23,104 logic cells (25,302 at synthesis), 40,483 placed with the tree, repair buffers, 2,125 hold pads and the scan repeaters | cluster sign-off run |
 | tile starting utilization | 53% | 52.9% at placement (runs/tile-placement.rst); 57.1% routed | tile sign-off run |
-| SLVT share | at most 32% per level | tile 4.8%, top 7.4% | finish reports |
-| port register spread, top | at most 30 ps on routed parasitics | 33.3 ps at SS, 21.2 ps at FF (552 registers); 28.9 ps at global route | finish stage's report |
+| SLVT share | at most 32% per level | tile 4.8%, top 7.1% | finish reports |
+| port register spread, top | at most 30 ps on routed parasitics | 40.7 ps at SS, 25.1 ps at FF (552 registers); 35.7 ps at global route | finish stage's report |
 | scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the cluster shift clean (lengths 662 to 1,466) | `make scan-shift-tile`, `make scan-shift-top` |
 | power, sustained workload | | tile 47.1 mW; cluster 400.8 mW, of which 377.1 mW are the eight tiles at their own run's 47.1 mW each | sign-off power check |
 | static IR, tile share | at most 0.5% | 0.30% in the tile's sign-off IR check; 0.58% on VDD and 0.50% on VSS in `make ir-top`'s analysis of the tile with the measured power of each instance | tile sign-off run; `make ir-top` |
