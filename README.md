@@ -73,9 +73,9 @@ up.
 | SLVT share | at most 32% per level | tile 4.8%, top 7.1% | finish reports |
 | port register spread, top | at most 30 ps on routed parasitics | 40.7 ps at SS, 25.1 ps at FF (552 registers); 35.7 ps at global route | finish stage's report |
 | scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the cluster shift clean (lengths 662 to 1,466) | `make scan-shift-tile`, `make scan-shift-top` |
-| power, sustained workload | | tile 47.1 mW; cluster 400.8 mW, of which 377.1 mW are the eight tiles at their own run's 47.1 mW each | sign-off power check |
+| power, sustained workload | | tile 47.1 mW; cluster 400.9 mW, of which 377.1 mW are the eight tiles at their own run's 47.14 mW each | sign-off power check |
 | static IR, tile share | at most 0.5% | 0.30% in the tile's sign-off IR check; 0.58% on VDD and 0.50% on VSS in `make ir-top`'s analysis of the tile with the measured power of each instance | tile sign-off run; `make ir-top` |
-| static IR at 1.25 x peak, cluster | at most 3% per rail | the eight tile sites at most 2.05% (`u_tile5`, VSS); the top's own grid 3.48% on VDD and 3.42% on VSS at one place south of the monitor keep-out, over the limit; the cluster's sign-off IR check 1.34% on VDD, loaded with the top's own 23.8 mW and not the tiles' current through the top's grid | `make ir-top`; cluster sign-off IR check |
+| static IR at 1.25 x peak, cluster | at most 3% per rail | the eight tile sites at most 2.05% (`u_tile5`, VSS); the top's own grid 3.48% on VDD and 3.42% on VSS at one place south of the monitor keep-out, over the limit; the cluster's sign-off IR check 1.40% on VDD at the workload's power, the tiles counted at 47.14 mW each | `make ir-top`; cluster sign-off IR check |
 
 ## Closed and open
 
@@ -313,9 +313,11 @@ The figures are at 1.25 times peak. Outside the tile sites the top's own
 grid is over the limit at one place: just south of the monitor keep-out in
 the spine, where the four bumps round the monitor carry its own `VDD_MON`
 and the densest logic of the top lies, it drops 24.34 mV on VDD (3.48%) and
-23.92 mV on VSS (3.42%). Sign-off's IR check of the cluster passed on run
-42 at 1.34% on VDD, with the top's grid loaded by the top's own 23.8 mW and
-not by the 377.1 mW that the tiles draw through it. The requirement asks for 3% flat across the
+23.92 mV on VSS (3.42%). Sign-off's IR check of the cluster, which counts
+each tile at its run's 47.14 mW, reads its worst drop on VDD at 9.83 mV
+(1.40%) at the workload's power, where `make ir-top` reads 19.5 mV before
+the scaling; why the two analyses differ by about two at that place is not
+explained yet. The requirement asks for 3% flat across the
 cluster, and `make ir-top` passes or fails on the eight sites only, so this
 miss is a row of `signoff/pending` under a key of the project's own.
 
