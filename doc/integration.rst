@@ -477,8 +477,9 @@ run 39, top of commit 068fce8 on the same tile      tile SIGNOFF PASS (29 passed
 run 42, tile and top of commit b95c77c, the         tile SIGNOFF PASS (29 passed); cluster SIGNOFF FAIL:
 current RTL                                         26 passed; slack failed only on four pending rows
                                                     with nothing under them, which are gone; routing,
-                                                    levels and record failed on how the run was made
-                                                    (runs/make-signoff.rst, Run 42)
+                                                    levels and record failed on how the run was made,
+                                                    and pass when made again, routing aside, which was
+                                                    not run again (runs/make-signoff.rst, Run 42)
 ==================================================  ===========================================================
 
 Run 42 closes run 40's two misses: setup at the request inputs and output

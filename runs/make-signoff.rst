@@ -103,6 +103,11 @@ cluster slack, again      10:45        ``signoff run --only size,placement,slack
                                        runs/signoff.csv renewed from it
 tile ``signoff run``,     10:42        SIGNOFF PASS, 29 passed, on the tile GDS that the top's
 again                                  build wrote
+cluster levels, power,    11:26        ``signoff run --only levels,power,ir,record`` after
+IR, record                             the tile's run again: 4 of 4 passed; power 400.9 mW
+                                       with each tile at 47.14 mW; IR 1.40% on VDD
+                                       (9.83 mV), 1.37% on VSS (9.61 mV) at the workload's
+                                       power; record within 2% of runs/signoff.csv
 ``make ir-top``           09:29        8 of 8 sites within 3% at 1.25 times peak, the worst
                                        ``u_tile5`` on VSS at 2.05%; the top's own grid
                                        3.48% on VDD south of the monitor keep-out
@@ -125,7 +130,11 @@ again                                  build wrote
   top's build wrote the tile's GDS again at 08:08, after the tile's sign-off
   run had judged the first one (the same layout, with another date in its
   header). Without the tile's run the power check counted the top's own
-  cells alone (23.8 mW), so record failed on power against 401.2 mW.
+  cells alone (23.8 mW), so record failed on power against 401.2 mW. With
+  the tile's run made again on that GDS, levels, power, IR and record pass,
+  and slack passes with the stale rows gone. The routing check was not run
+  again: it takes about two hours here, more than the session had left.
+  Sign-off's DRC and LVS passed in the full run.
 - The global route padded 37 inputs in the shift mode and none were left
   under a margin; the tree stage's shift hold repair, which now sees the
   paths from ``ring_clk`` registers to the scan outputs, had taken the

@@ -36,8 +36,11 @@ passed, DRC, LVS, IR, power, clocks and electrical among them. Its four
 failures came from how it was run, not from the layout: slack on the stale
 rows, routing on a process that the kernel ended for memory when a second
 sign-off run was started beside it, and levels and record on the tile's GDS
-written again by the top's build after the tile's run had judged it
-(runs/make-signoff.rst, Run 42). Still open: the port registers spread 40.7 ps
+written again by the top's build after the tile's run had judged it. Made
+again with the tile's run on that GDS, levels, power, IR and record pass,
+and slack passes all 30 items with the stale rows gone. The routing check
+was not run again, so the cluster has no complete passing run of every
+check on run 42 (runs/make-signoff.rst, Run 42). Still open: the port registers spread 40.7 ps
 against the specification's 30 ps, and flat timing fails (setup -22.4 ps at
 SS in the functional mode at request-port input registers, hold -7.7 ps at
 FF in it and -4.6 ps at FF in the shift mode at paths that cross into a
