@@ -183,6 +183,12 @@ Open:
   1d128d2 takes such markers as met, and commit b95c77c gives it the global
   route's pad selection; it has not run since. The global route now pads
   what it padded, ahead of the route.
+- Sign-off's routing check was not run again on run 42 after its process
+  was ended for memory, so no run has passed every check of the cluster on
+  this layout. The tile's GDS carries the date it was written in its header,
+  and `make top`, started beside `make tile`, wrote it a second time; any
+  such rewrite after the tile's sign-off run fails the cluster's levels
+  check until the tile's run is made again.
 - Run 42 is not a `make signoff` from a fresh clone: the tile and the top
   were built with `make top` in the repository's own checkout from an empty
   build folder, and the sign-off runs, simulations, flat timing and `make
