@@ -36,6 +36,9 @@ step model python3 -m unittest tests.test_model tests.test_flat_crossings
 # the route stage's reading of router markers against the keep-out's guide ring
 step route-markers tclsh tests/test_route_markers.tcl
 
+# the finish stage's verdict on the port registers' spread
+step port-spread tclsh tests/test_port_spread.tcl
+
 # four-state reset run of the RTL
 step reset-x make reset-x-rtl
 

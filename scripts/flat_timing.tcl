@@ -91,9 +91,69 @@ if {[regexp {Found (\d+) unannotated drivers} $text -> count]} {
   }
 }
 
-# The port budgets count from the registers' mean clock arrival, as in sign-off.
+# The port budgets count from the mean clock arrival at the cluster's own
+# registers (nimba-lpm specification, Clocks: the mean at the port registers).
+# Sign-off times the cluster with the tiles as blocks, so its mean counts the
+# top's registers only. Flat, at_mean_arrival would count the tiles' registers
+# too, about 40,000 against 5,600, and move the reference about 27 ps later at
+# SS (run 42). Each call of at_mean_arrival in the mode's constraints is
+# therefore read as top_mean_arrival, which picks the register outside the
+# tiles nearest their mean, as sign-off picks among the top's registers.
+proc top_mean_arrival {clock} {
+  foreach other [sta::all_clocks] {
+    if {![$other is_virtual] && ![$other is_propagated]} {
+      sta::set_propagated_clock $other
+    }
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set own {}
+  dict for {pin corners} $pins {
+    if {![string match "u_tile*" [sta::get_full_name $pin]]} {
+      dict set own $pin [lindex [dict values $corners] 0]
+    }
+  }
+  if {![dict size $own]} {
+    error "top_mean_arrival: no register of $clock outside the tiles"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+  set best ""
+  set best_off 0
+  set named [lsort -index 0 [lmap pin [dict keys $own] {list [sta::get_full_name $pin] $pin}]]
+  foreach entry $named {
+    set pin [lindex $entry 1]
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off [expr {abs([lindex [dict values [dict get $rising $name]] 0] - $mean)}]
+    if {$best eq "" || $off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  if {$best eq ""} {
+    error "top_mean_arrival: $clock reaches every register outside the tiles inverted"
+  }
+  set ::top_mean_reference($name) [list [sta::get_full_name $best] [expr {$mean * 1e12}] \
+    [expr {[lindex [dict values $means] 0] * 1e12}] [dict size $own] [dict size $pins]]
+  return [list -clock $name -reference_pin $best]
+}
+
 set ::clock_tree_built 1
-read_sdc $sdc
+set handle [open $sdc]
+set text [read $handle]
+close $handle
+set calls [regsub -all {\[at_mean_arrival } $text {[top_mean_arrival } text]
+if {$calls == 0} {
+  puts "FAIL flat_timing $mode $corner: $sdc has no at_mean_arrival to count the port budgets from"
+  exit 1
+}
+set flat_sdc $out/flat_${mode}_${corner}.sdc
+set handle [open $flat_sdc w]
+puts $handle "# Written by scripts/flat_timing.tcl from $sdc: at_mean_arrival read as top_mean_arrival"
+puts -nonewline $handle $text
+close $handle
+read_sdc $flat_sdc
 foreach file $extra_sdc {
   read_sdc $file
 }
@@ -111,6 +171,11 @@ foreach {side name} {max setup min hold} {
     incr failed
   }
   set summary($name) [format "%.1f" [expr {$worst * 1e12}]]
+}
+foreach name [lsort [array names ::top_mean_reference]] {
+  lassign $::top_mean_reference($name) pin own_mean all_mean own all
+  puts $handle [format "%-8s port budgets from %s: mean %.1f ps over %d registers outside the tiles (%.1f ps over all %d)" \
+    $name $pin $own_mean $own $all_mean $all]
 }
 close $handle
 

@@ -9,16 +9,7 @@ source flow/top/route_markers.tcl
 # a third of the way up) and the half-micron ring round it, in um
 set keepout {180 280 220 320}
 set ring {179.5 279.5 220.5 320.5}
-set failures 0
-
-proc expect {name got want} {
-  if {$got ne $want} {
-    puts "FAIL $name: got {$got}, want {$want}"
-    incr ::failures
-  } else {
-    puts "PASS $name"
-  }
-}
+source tests/expect.tcl
 
 proc report_file {text} {
   set file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] route_markers_test_[pid].rpt]

@@ -37,15 +37,7 @@ if {[llength [info commands ord::get_db]]} {
   exit
 }
 
-set failures 0
-proc expect {name got want} {
-  if {$got ne $want} {
-    puts "FAIL $name: got {$got}, want {$want}"
-    incr ::failures
-  } else {
-    puts "PASS $name"
-  }
-}
+source tests/expect.tcl
 
 set scratch [file join [expr {[info exists env(TMPDIR)] ? $env(TMPDIR) : "/tmp"}] shift_case_guard_[pid]]
 file mkdir $scratch

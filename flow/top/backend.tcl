@@ -51,6 +51,12 @@ set clock_align_rounds 3
 # a chain drives only pins within this distance of the first, in um
 set clock_balance_cluster_um 10
 set port_register_spread_ps 30
+# The global route balances the port registers to this window below the latest
+# of them at the slow corner. A delay buffer adds about 20 ps and a register goes
+# up once it is three quarters of one early, so they end within about 20 ps;
+# the route widened the spread by 4.4 ps (run 39) and 5.0 ps (run 42).
+set port_balance_window_ps 5
+set port_balance_rounds 3
 set tile_clock_tolerance_ps 30
 set hold_margin_ps 10
 set hold_buffer_percent 40
@@ -72,6 +78,16 @@ set hold_scan_margin_ps 30
 # capture clock through the ring's alignment chain came later, and sign-off's
 # extraction took it to -0.9 ps.
 set hold_port_margin_ps 25
+# A tile's input pins, and register inputs with a hold path from a tile's output
+# pin, are padded to this margin. Through the tile's timing views the top read
+# hold 5.1 to 12.6 ps kinder than flat timing of both netlists did at FF on
+# run 42, over the 77 paths that both list under 40 ps in the functional mode
+# (8.9 to 12.6 ps in shift): u_tile4's result into
+# u_res_xbar.gen_mid[4].result[19] at +4.2 against -7.7 ps, where the view's
+# clock-to-output arc gave 222.0 ps with the early derate and the tile's
+# netlist 213.9 ps, and ring_rst_tile[3] into u_tile3 at +7.9 against -4.6 ps.
+# The margin is the largest difference and the general one of 10 ps, rounded up.
+set hold_tile_margin_ps 25
 # Repair aims this far inside the 320 ps slew limit: on the routed top, 82 nets
 # that global routing had inside it ended up to 28% over.
 set slew_margin_percent 25

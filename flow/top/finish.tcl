@@ -5,6 +5,7 @@ source flow/top/settings.tcl
 source flow/top/backend.tcl
 source flow/final_checks.tcl
 source flow/top/clock_vt.tcl
+source flow/top/port_spread.tcl
 
 load_stage eco {slow fast}
 read_tile_timing
@@ -70,7 +71,15 @@ report_wns >> $reports/final_timing.rpt
 report_worst_slack -max >> $reports/final_timing.rpt
 report_worst_slack -min >> $reports/final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
-port_register_spread $reports/final_port_registers.rpt
+# The request and result port registers within the specification's 30 ps of
+# each other (nimba-lpm specification, Clocks), at every corner. The verdict
+# goes into the report, which sign-off does not read; the database is written
+# either way, so that sign-off judges the layout.
+set verdict [port_spread_verdict [port_register_spread $reports/final_port_registers.rpt] $port_register_spread_ps]
+set handle [open $reports/final_port_registers.rpt a]
+puts $handle $verdict
+close $handle
+puts "finish: $verdict"
 tile_clock_balance $reports/final_tile_clocks.rpt
 tee -quiet -file $reports/final_clock.rpt "report_clock_skew"
 tee -quiet -append -file $reports/final_clock.rpt "report_clock_latency"

@@ -87,6 +87,21 @@ for {set round 0} {$round < $grt_balance_rounds} {incr round} {
   }
 }
 
+# The port registers among themselves, to the window below the latest of them
+# (flow/top/clock_balance.tcl), each round routing its new buffers.
+for {set round 0} {$round < $port_balance_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set step [clock_balance_step core_clk $clock_balance_step_ps]
+  set chains [balance_port_registers core_clk $round $step $port_balance_window_ps]
+  puts [format "grt port register balance round %d: %d delay buffers of %.1f ps" $round $chains $step]
+  detailed_placement
+  global_route -end_incremental
+  if {!$chains} {
+    break
+  }
+}
+
 estimate_parasitics -global_routing
 foreach clock $clock_ports {
   lassign [clock_sink_spread $clock slow] early late count

@@ -42,19 +42,24 @@ proc scan_step_crosses_clock {iterm} {
 # port margin, since its capture clock can move on the route while the port's
 # launch does not. An output port is held to the scan margin if it is a scan
 # output and to the port margin if not, for the same reason; its pad goes in
-# front of the port's own buffer, which keeps driving the port. Pin names are
+# front of the port's own buffer, which keeps driving the port. A tile's
+# input pin, and a data input with a hold path from a tile's output pin, is
+# held to the tile margin, since the tile's timing view reads hold there
+# kinder than its netlist does (flow/top/backend.tcl). Pin names are
 # gathered before any property is read, since reading one updates the timer
 # and frees the path objects.
 proc hold_pad_endpoints {margin_ps {scan_margin_ps {}} {port_margin_ps {}}} {
+  global hold_tile_margin_ps
   if {$scan_margin_ps eq ""} {
     set scan_margin_ps $margin_ps
   }
   if {$port_margin_ps eq ""} {
     set port_margin_ps $margin_ps
   }
+  set tile_margin_ps [expr {[info exists hold_tile_margin_ps] ? max($margin_ps, $hold_tile_margin_ps) : $margin_ps}]
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max [expr {max($margin_ps, $scan_margin_ps)}]] {
+      -slack_max [expr {max($margin_ps, $scan_margin_ps, $tile_margin_ps)}]] {
     lappend ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
   }
   set port_ends {}
@@ -69,14 +74,29 @@ proc hold_pad_endpoints {margin_ps {scan_margin_ps {}} {port_margin_ps {}}} {
       -endpoint_path_count 1 -slack_max [expr {max($scan_margin_ps, $port_margin_ps)}]] {
     lappend output_ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
   }
+  # paths from the tiles' output pins, held to the tile margin
+  set tile_ends {}
+  if {$tile_margin_ps > $margin_ps} {
+    foreach path_end [find_timing_paths -through [tile_output_pins] -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $tile_margin_ps] {
+      lappend tile_ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
+    }
+  }
   set from_port {}
   foreach end $port_ends {
     lassign $end name slack
     dict set from_port $name $slack
   }
-  dict for {name slack} $from_port {
-    if {[lsearch -exact -index 0 $ends $name] < 0} {
-      lappend ends [list $name $slack]
+  set from_tile {}
+  foreach end $tile_ends {
+    lassign $end name slack
+    dict set from_tile $name $slack
+  }
+  foreach extra [list $from_port $from_tile] {
+    dict for {name slack} $extra {
+      if {[lsearch -exact -index 0 $ends $name] < 0} {
+        lappend ends [list $name $slack]
+      }
     }
   }
   set result {}
@@ -96,7 +116,7 @@ proc hold_pad_endpoints {margin_ps {scan_margin_ps {}} {port_margin_ps {}}} {
     # it. It is held to the scan margin, since the route moves the tile's clock
     # against the port.
     if {[[[$db_pin getInst] getMaster] isBlock]} {
-      if {[string match {scan_in*} $terminal] && $slack < $scan_margin_ps} {
+      if {([string match {scan_in*} $terminal] && $slack < $scan_margin_ps) || $slack < $tile_margin_ps} {
         lappend result [list $name $slack]
       }
       continue
@@ -105,7 +125,8 @@ proc hold_pad_endpoints {margin_ps {scan_margin_ps {}} {port_margin_ps {}}} {
       continue
     }
     if {$slack >= $margin_ps && !($terminal eq "SI" && $slack < $scan_margin_ps && [scan_step_crosses_clock $db_pin])
-        && !($terminal eq "D" && [dict exists $from_port $name])} {
+        && !($terminal eq "D" && [dict exists $from_port $name])
+        && !([dict exists $from_tile $name] && $slack < $tile_margin_ps)} {
       continue
     }
     lappend result [list $name $slack]
@@ -123,6 +144,21 @@ proc hold_pad_endpoints {margin_ps {scan_margin_ps {}} {port_margin_ps {}}} {
     }
   }
   return $result
+}
+
+# The output pins of every tile, cached: the tiles are placed before any pad.
+proc tile_output_pins {} {
+  global tile_output_pin_cache
+  if {![info exists tile_output_pin_cache]} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend names [$inst getName]
+      }
+    }
+    set tile_output_pin_cache [get_pins -of_objects [get_cells $names] -filter "direction == output"]
+  }
+  return $tile_output_pin_cache
 }
 
 # The input pin of the buffer that drives an output port, or "" for a port

@@ -74,7 +74,7 @@ TOP_WIRE_ECO ?= 0
 TOP_ECO_INPUT := $(if $(filter 1,$(TOP_WIRE_ECO)),eco_wires,route)
 TOP_ECO_FILES := $(if $(filter 1,$(TOP_WIRE_ECO)),$(TOP)/eco_wires.odb,$(TOP)/route.odb $(TOP)/route.spef)
 $(eval $(call stage_hash,lpm_cluster,eco,$(TOP_BACKEND) flow/top/eco.tcl flow/top/vt_swap.tcl flow/final_checks.tcl $(SDC_lpm_cluster) constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP_ECO_FILES)))
-$(eval $(call stage_hash,lpm_cluster,finish,$(TOP_BACKEND) flow/top/finish.tcl flow/top/clock_vt.tcl flow/final_checks.tcl $(SDC_lpm_cluster) constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/eco.odb))
+$(eval $(call stage_hash,lpm_cluster,finish,$(TOP_BACKEND) flow/top/finish.tcl flow/top/clock_vt.tcl flow/top/port_spread.tcl flow/final_checks.tcl $(SDC_lpm_cluster) constraints/lpm_cluster.func_scan.sdc constraints/lpm_cluster.tile_ties.sdc $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/eco.odb))
 
 # picture of the routed cluster
 $(eval $(call stage_hash,lpm_cluster,final_report,flow/common.tcl flow/top/final_report.tcl $(TOP)/final.odb))
