@@ -63,7 +63,13 @@ for each instance, as ``scripts/flat_timing.tcl`` does:
    }
 
 The mode files source the signoff command's ``sdc.tcl`` for
-``at_mean_arrival``, so they are read where that command is installed.
+``at_mean_arrival``, so they are read where that command is installed. In a
+flat run that command averages over the tiles' registers as well, about
+40,000 of them against the top's 5,600, and puts the reference about 27 ps
+later than the top's own at SS (run 42). The budgets count from the top's registers,
+so ``scripts/flat_timing.tcl`` reads each ``at_mean_arrival`` as the
+register outside the tiles nearest their mean; a chip-level flat run needs
+the same.
 Sign-off reads ``lpm_cluster.func_scan.sdc`` after the functional file and
 ``lpm_cluster.tile_ties.sdc`` after either mode, and a chip-level run should
 read them the same way. The SRAM macros have a typical

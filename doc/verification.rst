@@ -256,7 +256,10 @@ four-state simulation  in Icarus, with every flip-flop and memory unknown at
 flat timing            OpenSTA reads both levels' final netlists and parasitics,
                        links the cluster with every tile flat, and finds no
                        negative setup or hold slack in either mode at the slow
-                       and fast corners, across the tile boundary included
+                       and fast corners, across the tile boundary included.
+                       The port budgets count from the register outside the
+                       tiles nearest their mean clock arrival, the reference
+                       that sign-off takes at the top
 IR at eight sites      for every rail and each of the eight tile sites, the
                        top's drop at the site plus the tile's own drop, times
                        1.25, is at most 3%

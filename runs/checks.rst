@@ -22,6 +22,11 @@ scripts/ir_sites.tcl            the tile's sign-off instance power with one flop
                                 removed (run 40's tile)
 scripts/flat_timing.tcl         missing netlists and parasitics, in all four mode and      exit 1
                                 corner combinations
+scripts/flat_timing.tcl         run 42's netlists with a functional SDC whose port delays  exit 1: "has no at_mean_arrival to count the
+(port budgets' reference)       name ``-clock`` only, no ``at_mean_arrival``               port budgets from"
+finish stage's port register    run 42's routed spread, 40.7 ps at slow and 25.1 ps at     FAIL; an empty result and a corner without a
+verdict (``port_spread.tcl``)   fast; 30.5 ps at fast alone                                figure fail too (``tests/test_port_spread.tcl``,
+                                                                                           in CI)
 scripts/flat_crossings.py       a synchroniser entry whose first stage is not in the       exit 1, the name given; no SDC written
                                 netlist; an entry without ``to``                           (``tests/test_flat_crossings.py``, in CI)
 flow/gds.py                     a cell with no layout                                      exit 1, the cell named

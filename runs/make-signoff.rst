@@ -140,6 +140,48 @@ IR, record                             the tile's run again: 4 of 4 passed; powe
   paths from ``ring_clk`` registers to the scan outputs, had taken the
   shift mode from -150.9 to +10.0 ps.
 
+Flat timing on run 42, traced
+-----------------------------
+
+Made after run 42 on its netlists and parasitics, in sta at 2 to 4 threads.
+
+- The reference of the port budgets. Flat, ``at_mean_arrival core_clk``
+  counted all 45,558 registers, of which 39,976 are the tiles': their mean
+  arrival at SS is 839.7 ps against the top's 808.9 ps (5,582 registers;
+  the port registers' own mean is 810.0 ps), so the reference was a
+  gated ``u_tile5`` register 27 ps later than sign-off's, and the request
+  inputs' arrival moved with it. Commit 55dc526 has
+  ``scripts/flat_timing.tcl`` read each ``at_mean_arrival`` as the register
+  outside the tiles nearest their mean. With it, run 42 reads func SS
+  PASS (setup +7.8 ps, hold +3.3 ps, the figures of sign-off's slack check),
+  shift SS PASS (hold +12.5 ps), func FF FAIL (hold -7.7 ps) and shift FF
+  FAIL (hold -4.6 ps); ``scan_out[3]`` no longer misses. The ring clock's
+  reference moves too: 948.2 ps over the top's 281 registers against
+  930.3 ps over all 2,817.
+- The hold difference at the tiles' pins. Every hold path under 40 ps at FF
+  was listed in both readings: the top's own, with the tile's fast view, as
+  sign-off times it, and flat. Over the 35 paths from a tile's output into a
+  top register that both list, the view read 9.0 to 12.0 ps kinder (median
+  11.8 ps); over the 42 paths from a top register into a tile, 5.1 to
+  12.6 ps, the largest at the ``ring_rst_n`` pins (12.5 ps at each of
+  ``u_tile1`` to ``u_tile7``). The shift mode gives 8.9 to 12.6 ps. At
+  ``u_res_xbar.gen_mid[4].result[19]`` the top reads the view's
+  clock-to-output arc for ``res_nexthop[7]`` as 222.0 ps with the early
+  derate, where the tile's netlist gives 213.9 ps from the tile's clock pin
+  to its output buffer, with the same derate. Before derating the view's
+  falling arc is 233.7 ps there; the tile's netlist timed alone, from an
+  ideal clock pin, gives 230.8 ps falling and 221.9 ps rising. Which part of
+  the remaining difference comes from the clock pin's drive and which from
+  the view's tables was not traced further. A tile view written
+  without the derate lines of the tile's constraints came out byte-identical
+  to the flow's, so the derates do not enter the views.
+- The miss is the view's, as ``signoff help levels`` allows ("the top is
+  timed by that Liberty as given"), and the top's flow can only pad at its
+  side of the pin. Commit 55dc526 pads the tiles' input pins, and register
+  inputs with a hold path from a tile's output, to 25 ps at the global
+  route: the largest difference, 12.6 ps, and the general margin of 10 ps,
+  rounded up.
+
 Run 41
 ------
 

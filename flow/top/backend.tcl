@@ -51,12 +51,6 @@ set clock_align_rounds 3
 # a chain drives only pins within this distance of the first, in um
 set clock_balance_cluster_um 10
 set port_register_spread_ps 30
-# The global route balances the port registers to this window below the latest
-# of them at the slow corner. A delay buffer adds about 20 ps and a register goes
-# up once it is three quarters of one early, so they end within about 20 ps;
-# the route widened the spread by 4.4 ps (run 39) and 5.0 ps (run 42).
-set port_balance_window_ps 5
-set port_balance_rounds 3
 set tile_clock_tolerance_ps 30
 set hold_margin_ps 10
 set hold_buffer_percent 40

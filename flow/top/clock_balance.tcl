@@ -321,34 +321,3 @@ proc latest_tile_arrival {clock} {
   lassign [tile_clock_offsets $clock slow $tile_liberty] mean insertion offsets
   return [expr {$mean + [tcl::mathfunc::max {*}[dict values $offsets]]}]
 }
-
-# The request and result port registers among themselves. Their mean arrival is
-# where the port budgets count from, and they sit on one branch with at most
-# 30 ps between them (nimba-lpm specification, Clocks). Bringing every register
-# of the clock to the latest leaves them spread over up to a chain buffer's
-# delay, and more where a chain lands late: 35.7 ps at run 42's global route
-# and 40.7 ps routed. Each port register that is more than the window before
-# the latest port register gets delay buffers, as high in the tree as the port
-# registers below allow. Every other register counts as needing none, so that
-# no chain goes in above it. Returns the number of delay buffers added.
-proc balance_port_registers {clock round step_ps window_ps} {
-  set arrivals [clock_sink_arrivals $clock slow]
-  set ports {}
-  foreach name [port_registers] {
-    set iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
-    if {[dict exists $arrivals $iterm]} {
-      dict set ports $iterm [dict get $arrivals $iterm]
-    }
-  }
-  if {![dict size $ports]} {
-    error "balance_port_registers: no port register on $clock"
-  }
-  set target [expr {[tcl::mathfunc::max {*}[dict values $ports]] - $window_ps}]
-  set planned {}
-  dict for {iterm arrival} $arrivals {
-    dict set planned $iterm [expr {[dict exists $ports $iterm] ? [dict get $ports $iterm] : $target}]
-  }
-  set net [[[ord::get_db_block] findBTerm $clock] getNet]
-  set nodes [clock_subtree $net $planned $target]
-  return [balance_subtree $net $nodes 0.0 $step_ps clock_balance_ports_${clock}_$round]
-}

@@ -5,6 +5,7 @@ source flow/top/settings.tcl
 source flow/top/backend.tcl
 source flow/top/hold_pad.tcl
 source flow/top/clock_balance.tcl
+source flow/top/port_balance.tcl
 
 load_stage cts {slow fast}
 read_tile_timing
@@ -87,17 +88,32 @@ for {set round 0} {$round < $grt_balance_rounds} {incr round} {
   }
 }
 
-# The port registers among themselves, to the window below the latest of them
-# (flow/top/clock_balance.tcl), each round routing its new buffers.
+# The port registers among themselves (flow/top/port_balance.tcl): delay
+# chains toward a target fixed in the first round, then their drivers resized,
+# each round routing its changes.
+set port_target ""
 for {set round 0} {$round < $port_balance_rounds} {incr round} {
   estimate_parasitics -global_routing
   global_route -start_incremental
+  if {$port_target eq ""} {
+    set port_target [expr {[tcl::mathfunc::max {*}[dict values [port_register_arrivals core_clk]]] - $port_balance_window_ps}]
+  }
   set step [clock_balance_step core_clk $clock_balance_step_ps]
-  set chains [balance_port_registers core_clk $round $step $port_balance_window_ps]
-  puts [format "grt port register balance round %d: %d delay buffers of %.1f ps" $round $chains $step]
+  set chains [balance_port_registers core_clk $round $step $port_target]
+  puts [format "grt port register balance round %d: %d delay buffers of %.1f ps toward %.1f ps" $round $chains $step $port_target]
   detailed_placement
   global_route -end_incremental
   if {!$chains} {
+    break
+  }
+}
+for {set round 0} {$round < $port_trim_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set resized [trim_port_register_drivers core_clk $port_trim_band_ps $port_trim_sizes $clock_slew_target_ps]
+  detailed_placement
+  global_route -end_incremental
+  if {!$resized} {
     break
   }
 }

@@ -61,7 +61,7 @@ $(TOP)/reports/place_monitor.png: $(TOP)/place_report.hash | $(LIB_DIR)/.done
 
 # clock trees, routing and fill, timed with both corners' tile views
 $(eval $(call stage_hash,lpm_cluster,cts,$(TOP_BACKEND) flow/top/cts.tcl flow/top/clock_structure.tcl flow/top/clock_vt.tcl flow/top/clock_balance.tcl flow/clock_leaves.tcl $(SDC_lpm_cluster) $(TOP_MODE_SDC) $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/place.odb))
-$(eval $(call stage_hash,lpm_cluster,grt,$(TOP_BACKEND) flow/top/grt.tcl flow/top/hold_pad.tcl flow/top/clock_balance.tcl flow/clock_leaves.tcl $(SDC_lpm_cluster) $(TOP_MODE_SDC) $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/cts.odb))
+$(eval $(call stage_hash,lpm_cluster,grt,$(TOP_BACKEND) flow/top/grt.tcl flow/top/hold_pad.tcl flow/top/clock_balance.tcl flow/top/port_balance.tcl flow/clock_leaves.tcl $(SDC_lpm_cluster) $(TOP_MODE_SDC) $(TILE_LIBERTY) $(TILE_LIBERTY_FAST) $(TOP)/cts.odb))
 $(eval $(call stage_hash,lpm_cluster,route,$(TOP_BACKEND) flow/top/route.tcl flow/top/route_markers.tcl $(TOP)/grt.odb))
 $(eval $(call stage_hash,lpm_cluster,extract,$(TOP_BACKEND) flow/extract.tcl flow/final_checks.tcl $(TOP)/route.odb))
 # TOP_WIRE_ECO_SCOPE=hold keeps the wire ECO to its hold pads (flow/top/eco_wires.tcl),
