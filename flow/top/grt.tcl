@@ -107,16 +107,11 @@ for {set round 0} {$round < $port_balance_rounds} {incr round} {
     break
   }
 }
-for {set round 0} {$round < $port_trim_rounds} {incr round} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  set resized [trim_port_register_drivers core_clk $port_trim_band_ps $port_trim_sizes $clock_slew_target_ps]
-  detailed_placement
-  global_route -end_incremental
-  if {!$resized} {
-    break
-  }
-}
+estimate_parasitics -global_routing
+global_route -start_incremental
+trim_port_register_drivers $port_trim_sizes $clock_slew_target_ps $port_trim_changes
+detailed_placement
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 foreach clock $clock_ports {

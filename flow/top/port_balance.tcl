@@ -8,20 +8,18 @@
 #   latest of them (flow/top/clock_balance.tcl builds the chains), which
 #   leaves them within about one chain buffer's delay, about 29 ps at SS on
 #   global-route parasitics;
-# - then their clock drivers resized, one size a round, where a driver's port
-#   registers sit more than a band away from the port registers' mean, which
-#   moves a group by a few ps where a chain buffer moves it by 29.
+# - then the clock drivers of the latest and the earliest port register
+#   resized, one size at a time, each change kept only where it narrows the
+#   spread; a size moves a group by a few ps where a chain buffer moves it
+#   by 29. A first try that resized every driver more than 5 ps from the
+#   mean, one size a round for four rounds, left them at 40.5 ps.
 
 # The global route delays port registers more than this many ps before the
 # latest one, measured in the first round.
 set port_balance_window_ps 5
 set port_balance_rounds 3
-# Drivers whose port registers are more than this many ps from the port
-# registers' mean at SS go one size up (late) or down (early), at most this
-# many rounds, among these sizes, and back where the output slew at SS then
-# passes the flow's clock slew target.
-set port_trim_band_ps 5
-set port_trim_rounds 4
+# Driver sizes, and the most changes kept
+set port_trim_changes 60
 set port_trim_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
@@ -57,49 +55,78 @@ proc balance_port_registers {clock round step_ps target} {
   return [balance_subtree $net $nodes 0.0 $step_ps clock_balance_ports_${clock}_$round]
 }
 
-# One round of driver sizing. Returns the number of drivers resized.
-proc trim_port_register_drivers {clock band_ps sizes slew_limit_ps} {
-  set ports [port_register_arrivals $clock]
-  set mean [expr {[tcl::mathop::+ {*}[dict values $ports]] / [dict size $ports]}]
-  set groups {}
-  dict for {iterm arrival} $ports {
-    set driver [[$iterm getNet] getFirstOutput]
+# Clock pins of the port registers, as the timer's pins, each with the
+# instance that drives its net: {pin inst ...}
+proc port_register_clock_drivers {} {
+  set result {}
+  foreach name [port_registers] {
+    set pin [get_pins $name/CLK]
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
     if {$driver ne "NULL"} {
-      dict lappend groups [[$driver getInst] getName] $arrival
+      lappend result $pin [$driver getInst]
     }
   }
-  set block [ord::get_db_block]
-  set changed {}
-  foreach name [lsort [dict keys $groups]] {
-    set values [dict get $groups $name]
-    set inst [$block findInst $name]
-    set old [[$inst getMaster] getName]
-    set index [lsearch -exact $sizes $old]
-    if {$index < 0} {
+  return $result
+}
+
+# Spread of the port registers' arrivals at SS: {ps earliest-inst latest-inst}
+proc port_register_spread_now {drivers} {
+  sta::worst_slack_cmd max
+  set low ""
+  set high ""
+  foreach {pin inst} $drivers {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times core_clk slow]} {
       continue
     }
-    set group_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {$group_mean > $mean + $band_ps && $index < [llength $sizes] - 1} {
-      set new [lindex $sizes [expr {$index + 1}]]
-    } elseif {$group_mean < $mean - $band_ps && $index > 0} {
-      set new [lindex $sizes [expr {$index - 1}]]
-    } else {
-      continue
+    set ps [expr {[dict get $times core_clk slow] * 1e12}]
+    if {$low eq "" || $ps < [lindex $low 0]} {
+      set low [list $ps $inst]
     }
-    $inst swapMaster [[ord::get_db] findMaster $new]
-    lappend changed [list $inst $old]
+    if {$high eq "" || $ps > [lindex $high 0]} {
+      set high [list $ps $inst]
+    }
   }
+  return [list [expr {[lindex $high 0] - [lindex $low 0]}] [lindex $low 1] [lindex $high 1]]
+}
+
+# The drivers of the latest and the earliest port register are resized one
+# size at a time, up for the latest and down for the earliest, and a change
+# stays only where it narrows the spread and keeps the driver's output slew at
+# SS within the limit. Stops when neither change narrows it, or after the
+# given number of changes kept. Returns the number kept.
+proc trim_port_register_drivers {sizes slew_limit_ps max_kept} {
+  set drivers [port_register_clock_drivers]
+  lassign [port_register_spread_now $drivers] spread early late
+  set start $spread
   set kept 0
-  foreach entry $changed {
-    lassign $entry inst old
-    set slew [get_property [get_pins [$inst getName]/Y] slew_max]
-    if {$slew > $slew_limit_ps} {
+  set refused {}
+  while {$kept < $max_kept} {
+    set improved 0
+    foreach {inst step} [list $late 1 $early -1] {
+      set old [[$inst getMaster] getName]
+      set index [lsearch -exact $sizes $old]
+      set next [expr {$index + $step}]
+      if {$index < 0 || $next < 0 || $next >= [llength $sizes] || [dict exists $refused "$inst $old $step"]} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $next]]
+      set slew [get_property [get_pins [$inst getName]/Y] slew_max]
+      lassign [port_register_spread_now $drivers] new_spread new_early new_late
+      if {$slew <= $slew_limit_ps && $new_spread < $spread - 0.1} {
+        lassign [list $new_spread $new_early $new_late] spread early late
+        incr kept
+        set improved 1
+        break
+      }
       $inst swapMaster [[ord::get_db] findMaster $old]
-    } else {
-      incr kept
+      dict set refused "$inst $old $step" 1
+    }
+    if {!$improved} {
+      break
     }
   }
-  puts [format "port register drivers: mean %.1f ps at SS, %d of %d groups' drivers resized, %d back for slew" \
-    $mean $kept [dict size $groups] [expr {[llength $changed] - $kept}]]
+  lassign [port_register_spread_now $drivers] spread
+  puts [format "port register drivers: %d resized, spread %.1f to %.1f ps at SS" $kept $start $spread]
   return $kept
 }
