@@ -62,6 +62,13 @@ for each instance, as ``scripts/flat_timing.tcl`` does:
      read_spef -path u_tile$tile lpm_tile_slow.spef
    }
 
+The tile's timing views read hold at the tile's pins kinder than its netlist:
+on run 42 at FF, 5.1 to 12.6 ps over the paths that the top's own timing and
+a flat run both list under 40 ps (runs/make-signoff.rst, Flat timing on run
+42, traced). The top's flow pads the tiles' input pins, and register inputs
+fed from a tile's output, to 25 ps of hold for that reason, and a chip that
+times the cluster by the views alone should leave a like margin there.
+
 The mode files source the signoff command's ``sdc.tcl`` for
 ``at_mean_arrival``, so they are read where that command is installed. In a
 flat run that command averages over the tiles' registers as well, about

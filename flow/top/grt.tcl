@@ -89,8 +89,8 @@ for {set round 0} {$round < $grt_balance_rounds} {incr round} {
 }
 
 # The port registers among themselves (flow/top/port_balance.tcl): delay
-# chains toward a target fixed in the first round, then their drivers resized,
-# each round routing its changes.
+# chains toward a target fixed in the first round, then the fine step, each
+# round routing its new buffers.
 set port_target ""
 for {set round 0} {$round < $port_balance_rounds} {incr round} {
   estimate_parasitics -global_routing
@@ -107,11 +107,21 @@ for {set round 0} {$round < $port_balance_rounds} {incr round} {
     break
   }
 }
-estimate_parasitics -global_routing
-global_route -start_incremental
-trim_port_register_drivers $port_trim_sizes $clock_slew_target_ps $port_trim_changes
-detailed_placement
-global_route -end_incremental
+set ::clock_balance_chains {}
+set fine_step $port_fine_step_ps
+for {set round 0} {$round < $port_fine_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set fine_step [clock_balance_step core_clk $fine_step]
+  set added [fine_delay_port_registers core_clk $port_target $fine_step $port_fine_buffer $port_fine_group \
+    $port_fine_cluster_um clock_balance_ports_fine_$round]
+  puts [format "grt port register fine step round %d: %d buffers of %.1f ps toward %.1f ps" $round $added $fine_step $port_target]
+  detailed_placement
+  global_route -end_incremental
+  if {!$added} {
+    break
+  }
+}
 
 estimate_parasitics -global_routing
 foreach clock $clock_ports {

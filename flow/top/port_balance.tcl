@@ -8,20 +8,27 @@
 #   latest of them (flow/top/clock_balance.tcl builds the chains), which
 #   leaves them within about one chain buffer's delay, about 29 ps at SS on
 #   global-route parasitics;
-# - then the clock drivers of the latest and the earliest port register
-#   resized, one size at a time, each change kept only where it narrows the
-#   spread; a size moves a group by a few ps where a chain buffer moves it
-#   by 29. A first try that resized every driver more than 5 ps from the
-#   mean, one size a round for four rounds, left them at 40.5 ps.
+# - then a finer step: each port register still more than half a fine step
+#   before the target gets a BUFx2 of its own, shared with at most three
+#   neighbours on its clock net, which adds about 18 ps where a chain's
+#   BUFx4 adds 29, so that they end within about one fine step.
+# Resizing the port registers' clock drivers instead was tried twice and
+# dropped: one size a round on every driver more than 5 ps from the mean left
+# them at 40.5 ps, and a change kept only where the timer read the spread
+# narrower read stale parasitics after each swap and kept none (32.7 ps).
 
 # The global route delays port registers more than this many ps before the
 # latest one, measured in the first round.
 set port_balance_window_ps 5
 set port_balance_rounds 3
-# Driver sizes, and the most changes kept
-set port_trim_changes 60
-set port_trim_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The fine step: its buffer, its planned delay at SS before one is measured,
+# the most registers one buffer drives and how close they sit, in um, and its
+# rounds.
+set port_fine_buffer BUFx2_ASAP7_75t_L
+set port_fine_step_ps 18
+set port_fine_group 4
+set port_fine_cluster_um 5
+set port_fine_rounds 2
 
 # The port registers' clock pins and their arrival in ps at the slow corner:
 # {iterm ps ...}
@@ -55,78 +62,30 @@ proc balance_port_registers {clock round step_ps target} {
   return [balance_subtree $net $nodes 0.0 $step_ps clock_balance_ports_${clock}_$round]
 }
 
-# Clock pins of the port registers, as the timer's pins, each with the
-# instance that drives its net: {pin inst ...}
-proc port_register_clock_drivers {} {
-  set result {}
-  foreach name [port_registers] {
-    set pin [get_pins $name/CLK]
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend result $pin [$driver getInst]
+# The fine step: port registers more than half a step before the target get a
+# buffer of their own, shared by at most group registers within cluster_um on
+# the same clock net. Returns the number of buffers added.
+proc fine_delay_port_registers {clock target step_ps buffer group cluster_um name} {
+  global clock_balance_drive_buffer
+  set block [ord::get_db_block]
+  set needy {}
+  dict for {iterm arrival} [port_register_arrivals $clock] {
+    if {$target - $arrival > 0.5 * $step_ps} {
+      dict lappend needy [[$iterm getNet] getName] $iterm
     }
   }
-  return $result
-}
-
-# Spread of the port registers' arrivals at SS: {ps earliest-inst latest-inst}
-proc port_register_spread_now {drivers} {
-  sta::worst_slack_cmd max
-  set low ""
-  set high ""
-  foreach {pin inst} $drivers {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $times core_clk slow]} {
-      continue
-    }
-    set ps [expr {[dict get $times core_clk slow] * 1e12}]
-    if {$low eq "" || $ps < [lindex $low 0]} {
-      set low [list $ps $inst]
-    }
-    if {$high eq "" || $ps > [lindex $high 0]} {
-      set high [list $ps $inst]
-    }
-  }
-  return [list [expr {[lindex $high 0] - [lindex $low 0]}] [lindex $low 1] [lindex $high 1]]
-}
-
-# The drivers of the latest and the earliest port register are resized one
-# size at a time, up for the latest and down for the earliest, and a change
-# stays only where it narrows the spread and keeps the driver's output slew at
-# SS within the limit. Stops when neither change narrows it, or after the
-# given number of changes kept. Returns the number kept.
-proc trim_port_register_drivers {sizes slew_limit_ps max_kept} {
-  set drivers [port_register_clock_drivers]
-  lassign [port_register_spread_now $drivers] spread early late
-  set start $spread
-  set kept 0
-  set refused {}
-  while {$kept < $max_kept} {
-    set improved 0
-    foreach {inst step} [list $late 1 $early -1] {
-      set old [[$inst getMaster] getName]
-      set index [lsearch -exact $sizes $old]
-      set next [expr {$index + $step}]
-      if {$index < 0 || $next < 0 || $next >= [llength $sizes] || [dict exists $refused "$inst $old $step"]} {
-        continue
+  set drive $clock_balance_drive_buffer
+  set clock_balance_drive_buffer $buffer
+  set added 0
+  foreach net_name [lsort [dict keys $needy]] {
+    set net [$block findNet $net_name]
+    foreach sinks [nearby_groups [dict get $needy $net_name] $cluster_um] {
+      for {set first 0} {$first < [llength $sinks]} {incr first $group} {
+        incr added [insert_delay_chain $net [lrange $sinks $first [expr {$first + $group - 1}]] 1 \
+          ${name}_[incr ::clock_balance_count]]
       }
-      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $next]]
-      set slew [get_property [get_pins [$inst getName]/Y] slew_max]
-      lassign [port_register_spread_now $drivers] new_spread new_early new_late
-      if {$slew <= $slew_limit_ps && $new_spread < $spread - 0.1} {
-        lassign [list $new_spread $new_early $new_late] spread early late
-        incr kept
-        set improved 1
-        break
-      }
-      $inst swapMaster [[ord::get_db] findMaster $old]
-      dict set refused "$inst $old $step" 1
-    }
-    if {!$improved} {
-      break
     }
   }
-  lassign [port_register_spread_now $drivers] spread
-  puts [format "port register drivers: %d resized, spread %.1f to %.1f ps at SS" $kept $start $spread]
-  return $kept
+  set clock_balance_drive_buffer $drive
+  return $added
 }
