@@ -140,6 +140,97 @@ IR, record                             the tile's run again: 4 of 4 passed; powe
   paths from ``ring_clk`` registers to the scan outputs, had taken the
   shift mode from -150.9 to +10.0 ps.
 
+Run 43
+------
+
+Run 43 is the top laid out again on run 42's tile, placement and tree stage
+(the tree stage built again, with the same port register figures), in the
+repository's own checkout at ``THREADS=14 ROUTE_THREADS=14``, to close the
+port registers' spread and the flat hold misses at the tiles' pins. Its
+global route was built four times, each on the tree stage's database, before
+one was routed:
+
+=========  ======================================  ===============  =============================
+commit     port register step                      spread at SS     hold pads (functional,
+                                                   (FF) at global   shift)
+                                                   route
+=========  ======================================  ===============  =============================
+55dc526    delay chains toward 5 ps below the      30.5 ps          2,222 and 40; 38
+           latest port register, measured each     (21.9 ps)
+           round: 3, 8 and 18 buffers, as each
+           round's chains moved the latest later
+211d51b    chains toward a target fixed in the     40.5 ps          not recorded
+           first round (3, 4 and 1 buffers), then  (24.9 ps)
+           every driver more than 5 ps from the
+           port registers' mean one size up or
+           down, four rounds: 49, 29, 18 and 14
+           of 81 drivers
+b8e5fdf    the same chains, then only the latest   32.7 ps          2,091 and 35; 40
+           and earliest registers' drivers         (21.0 ps)
+           resized, a change kept where the timer
+           read the spread narrower: none kept,
+           the readings taken on parasitics that
+           each swap had left stale (29.7 ps
+           before the trials, 39.2 ps after)
+294dead    the same chains, then a BUFx2 for at    33.6 ps          2,370 and 44; 41
+           most four port registers within 5 um    (19.4 ps)
+           that were still more than 9 ps before
+           the target: 125 buffers, measured at
+           23.6 ps each
+=========  ======================================  ===============  =============================
+
+The target of the last three was 832.3 ps at SS. After the last one the
+earliest port register sat 8.4 ps before it and the latest 25.2 ps after it
+(``gen_port[3].u_port.in_data[1]``), where a single step of 23.6 ps from
+more than 9 ps before the target reaches at most 14.6 ps past it; the hold
+pads placed after the balance move the clock wires too. Each try's global
+route read setup -112.4 ps at SS (``u_req_xbar.credit_count[7]``, as in run
+42) and functional hold +10.0 ps, without overflow. The last one, commit
+294dead, was routed.
+
+The routed layout, with the flow of commit 294dead:
+
+========================  ===========  =====================================================
+step                      ended (UTC)  result
+========================  ===========  =====================================================
+top global route          14:14        as in the last row above
+top detailed route        15:44        1 h 27 min on 14 threads, peak 40.9 GB, 57 passes:
+                                       16,833 markers, then 2,824, 2,254, 56 and 4; one
+                                       marker against the guide ring, taken as met, and
+                                       the ring removed
+swap ECO                  15:47        2,443 cells to SLVT, 11 to RVT; setup -148.7 to
+                                       +10.1 ps (aim 10 ps), hold -24.1 to +4.3 ps
+finish, GDS, picture      15:59        setup +10.1 ps at SS (``u_req_xbar.gen_mid[6].
+                                       u_gate.enable``), hold +4.3 ps at FF
+                                       (``u_res_xbar.gen_mid[2].result[28]``/SI, from a
+                                       top register); worst ``scan_out`` setup +16.5 ps
+                                       (``scan_out[64]``); port registers 38.7 ps at SS
+                                       (``gen_port[3].u_port.in_data[87]`` at 804.9 ps to
+                                       ``in_data[88]`` at 843.7 ps), 19.2 ps at FF: the
+                                       verdict FAIL; SLVT 7.5% of 40,946 cells; 64%
+                                       utilization
+scan shift, tile and top  16:06        SCAN SHIFT PASS, 8 and 68 chains
+reset-x                   16:08        RESET X PASS, RTL and both synthesized netlists
+flat timing               16:18        every mode and corner PASS: func SS setup +10.1 ps,
+                                       hold +15.2 ps; func FF hold +4.3 ps; shift SS hold
+                                       +11.1 ps; shift FF hold +3.6 ps; ``scan_enable``
+                                       reach 4.71 ns at SS, 2.74 ns at FF
+========================  ===========  =====================================================
+
+- The port registers went from 33.6 ps at the global route to 38.7 ps
+  routed (run 42: 35.7 to 40.7 ps). The two ends are neighbouring bits of
+  port 3's pin register.
+- The flat hold misses at the tiles' pins are closed: the worst flat hold
+  path at FF in the functional mode is the top's own
+  ``u_res_xbar.gen_mid[2].result[28]``/SI (+4.3 ps, the finish stage's
+  figure too), and the first from a tile's output,
+  ``u_res_xbar.gen_mid[4].result[13]``, holds +8.2 ps. In the shift mode
+  at FF the worst is the top's ``ring_out_valid_reg`` (+3.6 ps), and the
+  paths from ``ring_rst_tile[3]_reg`` into ``u_tile3`` hold +7.0 ps (run 42:
+  -4.6 ps).
+- Flat timing runs at the same time as the cluster's sign-off run, as
+  ``make signoff`` runs it; the scan shifts and the reset simulation too.
+
 Flat timing on run 42, traced
 -----------------------------
 
