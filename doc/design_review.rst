@@ -94,8 +94,11 @@ tests/, and sign-off checks are named as the signoff command reports them.
        at FF (finish stage). Run 36, ``make signoff`` from a clean checkout on
        the same flow, spreads them 29.0 ps at SS and 19.1 ps at FF on routed
        parasitics (finish stage), and sign-off's port skew reads 20.6 ps from
-       the mean at SS against 50 ps (runs/make-signoff.rst, Run 36).
-     - closed on run 36
+       the mean at SS against 50 ps (runs/make-signoff.rst, Run 36). On the
+       current RTL the global route balances the port registers among
+       themselves, and run 43 spreads them 38.7 ps at SS on routed
+       parasitics (runs/make-signoff.rst, Run 43).
+     - open on run 43 (``signoff/pending``, ``port_register_spread``)
      - sign-off ``clocks`` and ``sdc``, flat timing script
    * - SR-1
      - A ring reset that ends just before a header makes a node drop that whole

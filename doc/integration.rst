@@ -369,12 +369,13 @@ The request and result budgets work only if the port registers are clocked
 close together. The specification's limit is 30 ps of spread between them,
 and sign-off checks each port register against the mean to within 50 ps.
 The clock trunk up the spine and the tree's balancing keep the 552 port
-registers on one branch at the south edge. On run 39's routed parasitics they
-spread 33.3 ps at SS (``gen_port[3].u_port.in_valid`` at 791.0 ps to
-``gen_port[1].u_port.in_data[91]`` at 824.3 ps) and 21.2 ps at FF, over the
-specification's 30 ps, after 28.9 ps at its global route; run 36 read
-29.0 ps. The worst setup path of the request budget in run 39's finish stage
-is ``gen_port[3].u_port.in_data[20]`` at +10.4 ps at SS.
+registers on one branch at the south edge, and the global route balances them
+among themselves (``flow/top/port_balance.tcl``). On run 43's routed
+parasitics they spread 38.7 ps at SS (``gen_port[3].u_port.in_data[87]`` at
+804.9 ps to ``gen_port[3].u_port.in_data[88]`` at 843.7 ps) and 19.2 ps at
+FF, over the specification's 30 ps, after 33.6 ps at its global route. The
+worst setup path of the request budget in run 43's finish stage is
+``gen_port[2].u_port.in_data[28]`` at +10.8 ps at SS.
 
 Bumps and supply
 ================
@@ -493,22 +494,22 @@ current RTL                                         26 passed; slack failed only
                                                     levels and record failed on how the run was made,
                                                     and pass when made again, routing aside, which was
                                                     not run again (runs/make-signoff.rst, Run 42)
+run 43, top of commit 294dead on run 42's tile      cluster SIGNOFF PASS, 29 passed, every check in one run
+                                                    (record written with ``--record``, not compared); the
+                                                    port registers' spread and the top's own IR drop
+                                                    miss (runs/make-signoff.rst, Run 43)
 ==================================================  ===========================================================
 
-Run 42 closes run 40's two misses: setup at the request inputs and output
-hold at ``scan_out[3]`` in the shift mode, for which every stage now reads
-the shift mode without the functional files' exceptions and the global route
-pads output ports. Its own misses, rows of ``signoff/pending`` under keys of
-the project's own:
+Run 43 closes flat timing in both modes at SS and FF. Its misses, rows of
+``signoff/pending`` under keys of the project's own:
 
 =================================  =====================================================================
 check                              miss
 =================================  =====================================================================
-port register spread               40.7 ps at SS on routed parasitics, over the specification's 30 ps
-flat timing                        func SS setup -22.4 ps at request-port input registers (the flat mean
-                                   arrival counts the tiles' registers); func FF hold -7.7 ps from a
-                                   tile's result register into the result crossbar; shift FF hold
-                                   -4.6 ps from a tile pin register into ``u_tile3``
+port register spread               38.7 ps at SS on routed parasitics, over the specification's 30 ps
+IR drop, top's own grid            3.48% on VDD and 3.42% on VSS at 1.25 times peak in ``make ir-top``,
+                                   just south of the monitor keep-out, over the requirement's 3%
+IR drop, tile's share              0.58% on VDD in ``make ir-top``, over the plan's 0.5%
 =================================  =====================================================================
 
 Beyond the pending rows these items are open:
@@ -519,9 +520,10 @@ Beyond the pending rows these items are open:
   reached 34.4 GB in its first pass and was ended for memory, and at commit
   32232a3 its route ended on one marker against the guide ring that its
   script then did not take as met (run 41). It runs only with
-  ``TOP_WIRE_ECO=1``; run 42 did not need it.
+  ``TOP_WIRE_ECO=1`` and has not run at any commit after 32232a3; runs 42
+  and 43 did not need it.
 * The views in this document come from run 36 (``make handoff``, 46 checks);
-  ``make handoff`` was not run on runs 39 and 42.
+  ``make handoff`` was not run on runs 39, 42 and 43.
 * The tile itself is signed off (runs 27, 36 and 39, SIGNOFF PASS).
 * The limits of the table format (level-0 capacity and the linear VPC hash)
   are listed in *nimba-lpm specification*, section Known weaknesses. They

@@ -215,6 +215,17 @@ flat timing               16:18        every mode and corner PASS: func SS setup
                                        hold +15.2 ps; func FF hold +4.3 ps; shift SS hold
                                        +11.1 ps; shift FF hold +3.6 ps; ``scan_enable``
                                        reach 4.71 ns at SS, 2.74 ns at FF
+``make ir-top``           16:56        8 of 8 sites within 3% at 1.25 times peak (401.4 mW),
+                                       the worst ``u_tile5`` on VSS at 2.05%, every site as
+                                       in run 42; the top's own grid 3.48% on VDD (24.36 mV)
+                                       and 3.42% on VSS south of the monitor keep-out
+cluster ``signoff run``   17:49        ``--record -j 8``, started 16:04, beside the rows
+                                       above: SIGNOFF PASS, 29 passed; not applicable:
+                                       frozen, antenna, rebuilt, faults and record (written,
+                                       not compared); setup +10.1 ps, hold +4.3 ps; port skew
+                                       39.1 ps from the mean at SS (limit 50 ps); power
+                                       401.4 mW; IR 1.40% on VDD, 1.38% on VSS; routing
+                                       check 1 h 36 min
 ========================  ===========  =====================================================
 
 - The port registers went from 33.6 ps at the global route to 38.7 ps
@@ -228,8 +239,14 @@ flat timing               16:18        every mode and corner PASS: func SS setup
   at FF the worst is the top's ``ring_out_valid_reg`` (+3.6 ps), and the
   paths from ``ring_rst_tile[3]_reg`` into ``u_tile3`` hold +7.0 ps (run 42:
   -4.6 ps).
-- Flat timing runs at the same time as the cluster's sign-off run, as
-  ``make signoff`` runs it; the scan shifts and the reset simulation too.
+- The sign-off run was started by hand, as ``make signoff`` starts it after
+  the tile's run, and the scan shifts, the reset simulation and flat timing
+  ran beside it; ``make ir-top`` ran beside it too, once its power check had
+  passed, with its own processes' out-of-memory score raised so that they
+  would go first. The tile's sign-off run is run 42's, on the same tile GDS,
+  which the levels check accepted. The figures that ``--record`` wrote lie
+  within 2% of run 42's record: cell area +0.6%, wire length +0.2%, power
+  +0.04%, setup and hold 2.3 and 1.1 ps better.
 
 Flat timing on run 42, traced
 -----------------------------

@@ -11,208 +11,122 @@ are written over a 100 MHz control ring. The design is in ASAP7 at 1.0 GHz
 (SS, 0.63 V, 100 C).
 
 **The design is not signed off.** The tile is: SIGNOFF PASS with 29 checks,
-and with the release bars too. Run 42 rebuilt it from the committed files on
-a replaced machine, identical to release 1.0's tile (its LEF and its timing
-views byte for byte), and its sign-off run passed again. The cluster's
-current RTL was laid out to GDS in run 42, from an empty build folder with
-`make top`. That RTL mends two rules of the interface that were broken at the
-cluster's ports (RTL freeze, below): the ring master took the next command
-while its response's last flit still waited, and the request and ring ports
-could accept a transfer at the fourth edge after their reset pin fell, into
-logic already in reset. Run 42's flow reads the shift mode in every stage
-without the functional files' exceptions, as sign-off reads it, and its
-global route pads output ports and the tiles' scan inputs: on run 40 a false
-path of the functional files had hidden a shift-mode output hold miss of
-64.5 ps at `scan_out[3]` from every stage. The detailed route took 2 h 07 min
-on 14 threads and ended on one marker against the guide ring, taken as met;
-the swap ECO and the finish stage agree at setup +10.3 ps at SS and hold
-+3.2 ps at FF. Sign-off's slack check on run 42 finds no failing endpoint
-in either mode at any corner (setup +7.8 ps, hold +3.2 ps). In the full run
-its only failures were the four pending rows of run 40's misses, which no
-longer had anything under them, and with those rows gone it passes all 30
-items (`signoff run --only size,placement,slack --record`).
-The cluster's full sign-off run on run 42 ended SIGNOFF FAIL with 26 checks
-passed, DRC, LVS, IR, power, clocks and electrical among them. Its four
-failures came from how it was run, not from the layout: slack on the stale
-rows, routing on a process that the kernel ended for memory when a second
-sign-off run was started beside it, and levels and record on the tile's GDS
-written again by the top's build after the tile's run had judged it. Made
-again with the tile's run on that GDS, levels, power, IR and record pass,
-and slack passes all 30 items with the stale rows gone. The routing check
-was not run again, so the cluster has no complete passing run of every
-check on run 42 (runs/make-signoff.rst, Run 42). Still open: the port registers spread 40.7 ps
-against the specification's 30 ps, and flat timing fails (setup -22.4 ps at
-SS in the functional mode at request-port input registers, hold -7.7 ps at
-FF in it and -4.6 ps at FF in the shift mode at paths that cross into a
-tile). At 1.25 times the measured peak power, `make ir-top` finds every
-tile site within the 3% limit (2.05% at worst), but the top's own grid at
-3.48% at one place just south of the monitor keep-out, and the tile's own
-grid over the plan's 0.5% share at 0.58% (IR at the tile sites, below). Each
-of these is a row of `signoff/pending` under a key of the project's own.
-The top's 68 chains shift clean.
+and with the release bars too. Its layout and timing views are release 1.0's,
+rebuilt byte for byte from the committed files in run 42, where its sign-off
+run passed again.
+
+The cluster's current layout is run 43, on the current RTL and that tile
+(runs/make-signoff.rst, Run 43). Its complete sign-off run, every check in
+one run, ended SIGNOFF PASS with 29 checks passed. Frozen, antenna, rebuilt,
+faults and record were not applicable; record because the run was made with
+`--record` and wrote runs/signoff.csv instead of comparing it (the figures
+it wrote lie within 2% of run 42's record). Flat timing across both levels
+passes in both modes at SS and FF, all 68 scan chains shift clean and the
+four-state reset simulation passes.
+
+The design is still not signed off, since run 43 misses two targets that
+sign-off does not judge, each a row of
+`signoff/pending` under a key of the project's own: the port registers
+spread 38.7 ps at SS against 30 ps, which fails the finish stage's check,
+and in `make ir-top` the top's own grid drops 3.48% at one place just south
+of the monitor keep-out against 3% (the eight tile sites pass, at 2.05% at
+worst). In the same analysis the tile's own grid drops 0.58% against the
+plan's 0.5% share (IR at the tile sites, below).
 
 <img src="runs/lpm_cluster_routed.png" width="180" alt="routed lpm_cluster: eight tiles beside the spine, ports at the south edge, the monitor keep-out in the spine">
 
-The routed cluster of run 42 (`runs/lpm_cluster_routed.png`, written by
+The routed cluster of run 43 (`runs/lpm_cluster_routed.png`, written by
 `flow/top/final_report.tcl`): the tiles on both sides of the spine, the
 ports' logic at its south end and the monitor's keep-out a third of the way
 up.
 
 ## Targets and results
 
-| target | specification | measured (run 42) | where |
+| target | specification | measured | where |
 |---|---|---|---|
-| core clock, tile | 1.0 GHz at SS, hold at FF | setup +14.2 ps at SS, hold +10.6 ps at FF, in both modes | tile sign-off run |
-| core clock, cluster | 1.0 GHz at SS, hold at FF | every endpoint met in both modes at every corner: setup +7.8 ps, hold +3.2 ps (finish stage: setup +10.3 ps at SS, hold +3.2 ps at FF, worst `scan_out` setup +30.8 ps) | cluster slack check |
-| flat timing, both netlists | the same | func SS: setup -22.4 ps (`gen_port[2].u_port.in_data[43]`), hold -1.3 ps; func FF: hold -7.7 ps (`u_res_xbar.gen_mid[4].result[19]`); shift SS: hold +3.3 ps; shift FF: hold -4.6 ps (into `u_tile3` from `ring_rst_tile[3]_reg`) | `make flat-timing-top` |
-| lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 | sign-off bench, both levels |
-| latency at LEVELS = 10 | at most 47 cycles | 44 | sign-off bench |
-| hot tile | one lookup per cycle | 1,000 per 1,000 cycles | sign-off bench |
-| coverage | 90% of lines and branches | tile 99.4% and 96.3% with the tile ring bench, cluster 98.2% and 94.4% on the current RTL | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100% with the tile ring bench, cluster 100% and 90% on the current RTL | sign-off mutant check |
-| cells, tile | at most 56,000 | 19,084 logic cells (20,237 at synthesis), 29,145 placed with fill, taps and buffers | tile sign-off run |
-| cells, top | at most 30,000 | 23,104 logic cells (25,302 at synthesis), 40,483 placed with the tree, repair buffers, 2,125 hold pads and the scan repeaters | cluster sign-off run |
+| core clock, tile | 1.0 GHz at SS, hold at FF | setup +14.2 ps at SS, hold +10.6 ps at FF, in both modes (run 42) | tile sign-off run |
+| core clock, cluster | 1.0 GHz at SS, hold at FF | every endpoint met in both modes at every corner: setup +10.1 ps, hold +4.3 ps (run 43) (finish stage: setup +10.1 ps at SS, hold +4.3 ps at FF, worst `scan_out` setup +16.5 ps; run 43) | cluster slack check |
+| flat timing, both netlists | the same | func SS: setup +10.1 ps, hold +15.2 ps; func FF: hold +4.3 ps; shift SS: hold +11.1 ps; shift FF: hold +3.6 ps (run 43) | `make flat-timing-top` |
+| lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 (run 43) | sign-off bench, both levels |
+| latency at LEVELS = 10 | at most 47 cycles | 44 (run 43) | sign-off bench |
+| hot tile | one lookup per cycle | 1,000 per 1,000 cycles (run 43) | sign-off bench |
+| coverage | 90% of lines and branches | tile 99.4% and 96.3% with the tile ring bench (run 42), cluster 98.2% and 94.4% (run 43) | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100% with the tile ring bench (run 42), cluster 100% and 90% (run 43) | sign-off mutant check |
+| cells, tile | at most 56,000 | 19,084 logic cells (20,237 at synthesis), 29,145 placed with fill, taps and buffers (run 42) | tile sign-off run |
+| cells, top | at most 30,000 | 23,104 logic cells (25,302 at synthesis), 40,946 placed with the tree, repair buffers, hold pads and the scan repeaters (run 43) | cluster sign-off run |
 | tile starting utilization | 53% | 52.9% at placement (runs/tile-placement.rst); 57.1% routed | tile sign-off run |
-| SLVT share | at most 32% per level | tile 4.8%, top 7.1% | finish reports |
-| port register spread, top | at most 30 ps on routed parasitics | 40.7 ps at SS, 25.1 ps at FF (552 registers); 35.7 ps at global route | finish stage's report |
-| scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the cluster shift clean (lengths 662 to 1,466) | `make scan-shift-tile`, `make scan-shift-top` |
-| power, sustained workload | | tile 47.1 mW; cluster 400.9 mW, of which 377.1 mW are the eight tiles at their own run's 47.14 mW each | sign-off power check |
-| static IR, tile share | at most 0.5% | 0.30% in the tile's sign-off IR check; 0.58% on VDD and 0.50% on VSS in `make ir-top`'s analysis of the tile with the measured power of each instance | tile sign-off run; `make ir-top` |
-| static IR at 1.25 x peak, cluster | at most 3% per rail | the eight tile sites at most 2.05% (`u_tile5`, VSS); the top's own grid 3.48% on VDD and 3.42% on VSS at one place south of the monitor keep-out, over the limit; the cluster's sign-off IR check 1.40% on VDD at the workload's power, the tiles counted at 47.14 mW each | `make ir-top`; cluster sign-off IR check |
+| SLVT share | at most 32% per level | tile 4.8% (run 42), top 7.5% (run 43) | finish reports |
+| port register spread, top | at most 30 ps on routed parasitics | 38.7 ps at SS, 19.2 ps at FF (552 registers); 33.6 ps at global route (run 43) | finish stage's report, FAIL |
+| scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the cluster shift clean (lengths 662 to 1,466; run 43) | `make scan-shift-tile`, `make scan-shift-top` |
+| power, sustained workload | | tile 47.1 mW (run 42); cluster 401.4 mW, of which 377.1 mW are the eight tiles at their own run's 47.14 mW each (run 43) | sign-off power check |
+| static IR, tile share | at most 0.5% | 0.30% in the tile's sign-off IR check; 0.58% on VDD and 0.50% on VSS in `make ir-top`'s analysis of the tile with the measured power of each instance (run 43) | tile sign-off run; `make ir-top` |
+| static IR at 1.25 x peak, cluster | at most 3% per rail | the eight tile sites at most 2.05% (`u_tile5`, VSS); the top's own grid 3.48% on VDD and 3.42% on VSS at one place south of the monitor keep-out, over the limit (run 43); the cluster's sign-off IR check 1.40% on VDD and 1.38% on VSS at the workload's power, the tiles counted at 47.14 mW each (run 43) | `make ir-top`; cluster sign-off IR check |
 
-## Closed and open
+The bench's figures come from the cluster's sign-off run of run 43 on the
+RTL; every tile figure marked run 42 is from the tile's sign-off run on the
+layout that run 43 uses.
 
-Closed on run 39:
+## Open
 
-- The top builds repeatably. Its first stage that did not repeat was the
-  tree stage, whose `optimize_mirroring` ordered nets of equal length by
-  their addresses; without it two builds wrote byte-identical global-route
-  databases (runs/make-signoff.rst, Repeatability of the top).
-- The scan tails and heads. Placement rebuilds the 128 nets between the
-  tiles' scan pins and the south-edge ports as equal segments of
-  `BUFx12f_ASAP7_75t_L` at most 100 um apart (doc/integration.rst, Scan heads
-  and tails). `scan_out[29]` went from -42.5 to +52.6 ps in the finish stage,
-  its segments from 73 to 113 ps to 64 to 77 ps; the worst `scan_out` is
-  +15.2 ps and the worst tile `scan_in` +79.0 ps at SS. Sign-off's slack check passes every setup item of both modes.
-- Scan-input hold. The clock gates are cloned along the chain order, and a
-  scan input whose chain step joins two clock nets is padded to 30 ps at
-  global route. The worst scan input holds +6.0 ps at FF in the finish stage
-  (-6.4 ps in run 36). Sign-off passes hold on every scan input.
-- The swap ECO aims at 10 ps of setup slack and leaves the planned repeaters
-  alone: register setup +10.2 ps at SS in the finish stage.
-- The tile ring bench (`tb/lpm_tile_ring_tb.sv`) catches the three mutants
-  in the ring node's input flit buffer; the tile's draw is at 29 of 30 and 20
-  of 20 (doc/verification.rst, Tile ring bench).
-- `set_shift_case_analysis`'s guard was seen to stop on a lost scan flop
-  (`tests/test_shift_case_guard.tcl`, in CI); a netlist alone could not trip
-  it (runs/checks.rst).
-- The review of the closing plan, CR-1 to CR-5, is in doc/design_review.rst
-  with the run or test that closes each.
+Rows of `signoff/pending`, each under a key of the project's own, since
+sign-off does not judge them:
 
-Changed since run 39, laid out in run 42:
+- `port_register_spread`: 38.7 ps at SS and 19.2 ps at FF over the 552
+  port registers on run 43's routed parasitics, against the specification's
+  30 ps; 33.6 ps at its global route. The global route balances them among
+  themselves with delay buffers of about 29 ps and 24 ps at SS, which leaves
+  them about one such step apart, and the hold pads placed after the balance
+  and the route widen that. Four ways of balancing them were tried at the
+  global route, two of them by resizing their clock drivers (30.5 to
+  40.5 ps there; runs/make-signoff.rst, Run 43). On the
+  current RTL runs 40 and 42 read 40.1 and 40.7 ps; run 39, on the RTL before
+  commit ce9143d, read 33.3 ps, which run 43 does not reach.
+- `ir_top_grid`: at 1.25 times the sustained workload's measured power, the
+  top's own grid drops 3.48% on VDD and 3.42% on VSS at one place just south
+  of the monitor keep-out (run 43), over the requirement's 3% across the
+  cluster; `make ir-top` judges the eight tile sites only, and they pass.
+  Why sign-off's IR check reads about half that drop there is not explained.
+- `ir_tile_share`: the tile's own grid drops 0.58% on VDD and 0.50% on VSS
+  at the workload's power in `make ir-top` (run 43), against the plan's 0.5%
+  share; the tile's sign-off IR check reads 0.30%.
 
-- The two port defects above, each with a bench check that fails on the
-  RTL before commit ce9143d (doc/verification.rst).
-- The functional constraints of both levels say that no mode times
-  `scan_enable`, and the integration notes (Scan) say what the chip must
-  allow for it. Flat timing's shift runs now measure its reach.
-- `make ir-top` takes each instance's power from the levels' sign-off power
-  checks on the sustained workload (the tile's 47.1 mW and the cluster's
-  400.8 mW in run 39), where it used to estimate 40.4 and 358.4 mW from an
-  activity of 0.2; see IR at the tile sites.
-- The pending hold rows name the FF corner of each mode alone.
-- Every stage reads the shift mode without the functional files'
-  exceptions, as sign-off does: the false path from `ring_clk` to the scan
-  outputs had hidden the shift-mode hold miss at `scan_out[3]` from the flow.
-  The global route pads output ports and the tiles' scan inputs too, and the
-  ECO stages read the parasitics before the constraints, so that the port
-  budgets count from the same register as in sign-off (commits 32232a3 and
-  b95c77c).
+Other open items and known weaknesses:
 
-Closed on run 42:
-
-- Setup at the request inputs. The swap ECO and the finish stage read the
-  parasitics before the constraints, so the port budgets count from the
-  register that sign-off counts from: on run 40's route
-  `gen_port[1].u_port.in_data[31]` read +10.7 ps in the ECO with the
-  constraints read first and -3.3 ps with the parasitics first, as the
-  finish stage read it, and the ECO left it alone (sign-off: -6.3 ps).
-  Run 42's ECO and finish agree at +10.3 ps.
-- Output hold at `scan_out[3]` in the shift mode (-64.5 ps at SS on run 40):
-  every stage now times the shift mode without the functional files' false
-  path from `ring_clk` to the scan outputs, the tree stage's shift hold
-  repair and the global route's pads reach output ports, and sign-off's
-  slack check passes every output hold item.
-- Flat timing's shift mode at SS passes (+3.3 ps; run 40: -76.2 ps at
-  `scan_out[3]`).
-
-Open:
-
-- The port registers spread 40.7 ps at SS on run 42's routed parasitics
-  (run 40: 40.1 ps), over the specification's 30 ps, in `signoff/pending`
-  under a key of the project's own; 35.7 ps at run 42's global route. The
-  balancing brings every register of a clock to the latest one and does not
-  aim at the port registers' own spread.
-- Flat timing fails on run 42: setup -22.4 ps at SS in the functional mode
-  at request-port input registers, where the flat netlist's mean clock
-  arrival, which counts the tiles' registers, moves the port budgets'
-  reference from the top's own (run 39: 24.6 ps); hold -1.3 ps at SS and
-  -7.7 ps at FF in the functional mode, the latter from `u_tile4`'s result
-  register into `u_res_xbar.gen_mid[4].result[19]`; and hold at FF in the
-  shift mode, -4.6 ps from `ring_rst_tile[3]_reg` into `u_tile3`'s
-  registers and -0.5 ps at `scan_out[3]`. Each level's own timing, with the
-  tile's fast view, meets hold at these paths; why the flat reading is worse
-  at a tile's pins is not explained yet.
-- The swap ECO of run 40 read hold -10.7 ps at `u_tile4/scan_in[6]` where
-  the finish stage read +4.9 ps. The ECO then read the constraints before
-  the parasitics, which moves a port-fed path's arrival with the reference
-  register, as at `in_data[31]`; on run 42 the two stages read the same
-  worst figures, but that tile pin was not compared.
-- Thin margins on run 42: hold +3.2 ps at FF in the finish stage
-  (`u_res_xbar.gen_mid[2].result[28]`/SI), the swap ECO aiming at 0 ps for
-  hold. The global route and the tree stage still read the constraints
-  before their parasitic estimates, so their port budgets count from the
-  register nearest the mean clock arrival on the timing without wires; the
-  ports' hold margin of 25 ps at global route covers the move seen so far.
-- The wire ECO (`make eco-wires-top`, `flow/top/eco_wires.tcl`) stays in
-  the tree outside the default chain. It last ran at commit 32232a3, on run
-  40's route (run 41): 394 hold pads, among them nine at `scan_out[3]`, and
-  a detailed route of 3 h on 14 threads with a peak of 45.6 GB that ended on
-  one marker against the guide ring, which that commit's script did not take
-  as met, so it wrote no database (runs/make-signoff.rst, Run 41). Commit
-  1d128d2 takes such markers as met, and commit b95c77c gives it the global
-  route's pad selection; it has not run since. The global route now pads
-  what it padded, ahead of the route.
-- Sign-off's routing check was not run again on run 42 after its process
-  was ended for memory, so no run has passed every check of the cluster on
-  this layout. The tile's GDS carries the date it was written in its header,
-  and `make top`, started beside `make tile`, wrote it a second time; any
-  such rewrite after the tile's sign-off run fails the cluster's levels
-  check until the tile's run is made again.
-- Run 42 is not a `make signoff` from a fresh clone: the tile and the top
-  were built with `make top` in the repository's own checkout from an empty
-  build folder, and the sign-off runs, simulations, flat timing and `make
-  ir-top` were started by hand on that build. Neither level's `--release`
-  run was made on run 42.
-- `make handoff` was not run on run 42; the hand-off views were last read
-  back on run 36.
-- The top's detailed route took 2 h 07 min on 14 threads in run 42 (15
-  cores at 2.45 GHz), with a peak of 38.5 GB, its first pass 27 minutes of
-  it; run 40's took 3 h 30 min on 15 cores at 2.0 GHz, run 39's 1 h 49 min.
+- The tile's timing views read hold at the tile's pins up to 12.6 ps kinder
+  than the tile's netlist does (run 42, at FF; runs/make-signoff.rst, Flat
+  timing on run 42, traced). Sign-off times the cluster by those views, so
+  only flat timing sees the difference; the global route pads the tiles'
+  input pins, and register inputs fed from a tile's output, to 25 ps of hold
+  for it. Where in the view the difference arises was not traced to its end.
+- The wire ECO on the routed top (`flow/top/eco_wires.tcl`, `make
+  eco-wires-top`) stays in the tree outside the default chain and CI. It ran
+  once, at commit 32232a3 on run 40's route (run 41): its route ended on one
+  marker against the guide ring, which that commit's script did not take as
+  met, so it wrote no database. It has not run at any later commit; run 43
+  does not need it.
+- Run 43 is not a `make signoff` from a fresh clone. Its top was built in
+  steps in the repository's own checkout, on run 42's build folder (the
+  tile, the top's synthesis, floorplan, grid and placement), and its
+  sign-off run, simulations, flat timing and `make ir-top` were started as
+  `make signoff` starts them, against the tile's sign-off run of run 42 on
+  the same tile GDS. Neither level's `--release` run was made on run 43.
+- `make handoff` was not run on runs 42 and 43; the hand-off views were last
+  read back on run 36.
 - The router's own DRC check without the guide ring finds 14 markers round
   the keep-out on run 39's route, twelve of them at M5 wire ends just below
-  the ring's former edge, where the route had none (runs/top-closure.rst,
-  Markers round the keep-out).
-- The M4 spacing markers that sign-off found at (188.09, 156.61) um in the
-  second build of release 1.0 could not be read: that build is gone. The
-  DRC checks of runs 39 and 42 pass.
+  the ring's former edge (runs/top-closure.rst, Markers round the keep-out).
+  Sign-off's DRC check passes.
 - The tile keeps `optimize_mirroring` in its placement and tree stages, as
-  signed off; its builds so far are identical. Its result depends on the
-  build folder's path, not only on its inputs: the same placement stage run
-  in another folder mirrored 5,119 cells against 5,120, so the tile repeats
-  only when built under `build/lpm_tile`. Its setup repair after the
-  shift-mode hold repair runs with the scan flops' SE pins still held
-  (runs/tile-signoff.rst, fifth pass).
+  signed off. Its result depends on the build folder's path, not only on its
+  inputs: the same placement stage run in another folder mirrored 5,119
+  cells against 5,120, so the tile repeats only when built under
+  `build/lpm_tile`. Its setup repair after the shift-mode hold repair runs
+  with the scan flops' SE pins still held (runs/tile-signoff.rst, fifth
+  pass).
+- The tile's GDS carries the date it was written in its header, so writing
+  it again after the tile's sign-off run (as `make top` does when started
+  beside `make tile`) fails the cluster's levels check until the tile's run
+  is made again.
 - The result crossbar's tail gate copy is clocked about 130 ps ahead of its
   registers at the tree stage; the swap ECO closes its enable path.
 - Three mutants survive across both draws (doc/verification.rst, Surviving
@@ -227,7 +141,7 @@ Open:
 
 Each release is recorded in RELEASES.rst with its commit, the run it rests
 on, what it contains and what is open. Release 1.0 is commit 75cc132, on run
-36. Release 1.1 is not made, because the cluster is not signed off.
+36. Release 1.1 is not made, because the design is not signed off (above).
 
 ## Outlines
 
@@ -300,9 +214,10 @@ tile outlines as placed, the monitor keep-out and each rail's worst point.
 One grid pattern in the tile abstract serves all eight sites, the two beside
 the monitor included.
 
-On run 42, with the tile at 47.1 mW (37.3 mW of it in the SRAMs) and the
-cluster at 400.9 mW, every site is within the limit, the worst `u_tile5` on
-VSS at 14.36 mV (2.05%). The tile's own drop is 4.06 mV on VDD and 3.53 mV on
+On run 43, with the tile at 47.1 mW (37.3 mW of it in the SRAMs) and the
+cluster at 401.4 mW, every site is within the limit, the worst `u_tile5` on
+VSS at 14.36 mV (2.05%); every site figure equals run 42's to the hundredth
+of a millivolt. The tile's own drop is 4.06 mV on VDD and 3.53 mV on
 VSS at the workload's power (0.58% and 0.50%), over and at the plan's 0.5%
 share for the tile's grid, while the tile's sign-off IR check reads 0.30%;
 the top's share is at most 1.14% against its 1.9%.
@@ -321,10 +236,11 @@ the top's share is at most 1.14% against its 1.9%.
 The figures are at 1.25 times peak. Outside the tile sites the top's own
 grid is over the limit at one place: just south of the monitor keep-out in
 the spine, where the four bumps round the monitor carry its own `VDD_MON`
-and the densest logic of the top lies, it drops 24.34 mV on VDD (3.48%) and
-23.92 mV on VSS (3.42%). Sign-off's IR check of the cluster, which counts
+and the densest logic of the top lies, it drops 24.36 mV on VDD (3.48%) and
+23.94 mV on VSS (3.42%). Sign-off's IR check of the cluster, which counts
 each tile at its run's 47.14 mW, reads its worst drop on VDD at 9.83 mV
-(1.40%) at the workload's power, where `make ir-top` reads 19.5 mV before
+(1.40%)
+at the workload's power, where `make ir-top` reads 19.5 mV before
 the scaling; why the two analyses differ by about two at that place is not
 explained yet. The requirement asks for 3% flat across the
 cluster, and `make ir-top` passes or fails on the eight sites only, so this
@@ -385,6 +301,8 @@ It runs the model tests, the test of the hold exceptions that flat timing
 takes from both levels' synchroniser crossings (`tests/test_flat_crossings.py`),
 the test of the route stage's reading of router
 markers against the keep-out's guide ring (`tests/test_route_markers.tcl`),
+the test of the finish stage's verdict on the port registers' spread
+(`tests/test_port_spread.tcl`),
 the test of the shift case analysis guard (`tests/test_shift_case_guard.tcl`),
 the four-state reset simulation of the RTL, `signoff
 run signoff/lpm_cluster.toml --only lock,design,bench,mutants,coverage`, the
@@ -409,7 +327,7 @@ shows each of the project's own checks failing on a bad input.
 | `make route-fix-top` | after a detailed route that ended with violations: takes out the keep-out ring and checks its surroundings, then reroutes the nets of any markers left on `route_violations.odb`, and writes `route.odb` when clean |
 | `make scan-shift-tile`, `make scan-shift-top` | scan shift simulation through every chain of the final netlists |
 | `make reset-x` | four-state reset simulation of the RTL and of the synthesized netlists |
-| `make ir-top`, `make flat-timing-top` | static IR at the eight tile sites with its map and site table, flat timing of both levels in sta |
+| `make ir-top`, `make flat-timing-top` | static IR at the eight tile sites with its map and site table; flat timing of both levels in sta, with the port budgets counted from the top's own registers as sign-off counts them |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, each read back (see Hand-off views) |
 | `python3 scripts/route_log_steps.py build/lpm_cluster/logs/top/route.log` | time, peak memory and markers of each step and pass of a detailed route |
 | `make figures` | utilization, SLVT share, clock insertion and skew by level, and the bench's latency and throughput |
