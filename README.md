@@ -313,8 +313,8 @@ left to `make signoff`, which takes hours. The top's floorplan check
 (`flow/top/check_floorplan.tcl`) is not in CI: it reads the placed top, which
 needs the routed tile's abstract and about 25 minutes of floorplan, grid and
 placement beyond CI's budget. From an empty build folder on a fresh clone
-(commit b21aa42) with an empty HOME, `.ci/run` took 18 minutes on this
-machine, beside two sign-off runs, and ended with `10 passed, 0 failed`.
+of commit 3f89743 with an empty HOME, `.ci/run` took 14 minutes on this
+machine, with the machine to itself, and ended with `11 passed, 0 failed`.
 runs/checks.rst
 shows each of the project's own checks failing on a bad input.
 
