@@ -123,7 +123,10 @@ for {set round 0} {$round < $port_fine_rounds} {incr round} {
   }
 }
 
-estimate_parasitics -global_routing
+# Then sink moves toward the window that holds the most port registers, each
+# round routing its moves (flow/top/port_balance.tcl). Hold is padded after them.
+trim_rounds $port_trim_rounds "" trim
+
 foreach clock $clock_ports {
   lassign [clock_sink_spread $clock slow] early late count
   puts [format "grt clock balance %s: %d registers from %.1f to %.1f ps" $clock $count $early $late]
@@ -142,6 +145,10 @@ foreach pass {0 1} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_incremental_$pass.drc
 }
+
+# The pads' legalisation moves the clock's wires too: a last round of moves
+# that keeps the hold margin, since no pad follows it.
+trim_rounds 2 $hold_margin_ps trim_padded
 
 # reports
 estimate_parasitics -global_routing
