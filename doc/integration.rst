@@ -62,12 +62,19 @@ for each instance, as ``scripts/flat_timing.tcl`` does:
      read_spef -path u_tile$tile lpm_tile_slow.spef
    }
 
-The tile's timing views read hold at the tile's pins kinder than its netlist:
-on run 42 at FF, 5.1 to 12.6 ps over the paths that the top's own timing and
-a flat run both list under 40 ps (runs/make-signoff.rst, Flat timing on run
-42, traced). The top's flow pads the tiles' input pins, and register inputs
-fed from a tile's output, to 25 ps of hold for that reason, and a chip that
-times the cluster by the views alone should leave a like margin there.
+The tile's timing views read hold at the tile's pins kinder than its netlist,
+by 5.1 to 12.6 ps at FF over the paths that the top's own timing and a flat
+run both list under 40 ps (run 42). Two properties of OpenSTA's
+``write_timing_model`` cause it. A clock-to-output arc is built from the
+latest arrival inside the tile and then derated early at the top, and a hold
+check at an input pin holds the tile's internal clock and data delays
+without the derates that a flat run applies to them. On run 43 the first
+made ``res_nexthop[7]`` 7.9 ps kinder and the second made ``ring_rst_n``
+13.3 ps kinder (runs/make-signoff.rst, Tile views against flat timing). The
+top's flow pads the tiles' input pins, and register inputs fed from a
+tile's output, to 25 ps of hold for that reason, and a chip that times the
+cluster by the views alone should leave a like margin there or time those
+paths flat.
 
 The mode files source the signoff command's ``sdc.tcl`` for
 ``at_mean_arrival``, so they are read where that command is installed. In a

@@ -248,6 +248,51 @@ cluster ``signoff run``   17:49        ``--record -j 8``, started 16:04, beside 
   within 2% of run 42's record: cell area +0.6%, wire length +0.2%, power
   +0.04%, setup and hold 2.3 and 1.1 ps better.
 
+Tile views against flat timing
+------------------------------
+
+Made on run 43's netlists and parasitics at FF, in OpenROAD sessions of one
+thread: the top with the tile's fast view as sign-off times it, the same top
+flat with both netlists, and the tile alone with the conditions under which
+its view is written (no derate, no output load, no input driving cell).
+
+==========================================  ===========  ===========  ==========
+path, mode                                  top, view    flat         difference
+==========================================  ===========  ===========  ==========
+``u_tile4/res_nexthop[7]`` into             +22.98 ps    +11.30 ps    11.68 ps
+``u_res_xbar.gen_mid[4].result[19]``, func
+``ring_rst_tile[3]_reg`` into               +19.59 ps    +7.02 ps     12.57 ps
+``u_tile3/ring_rst_n``, shift
+==========================================  ===========  ===========  ==========
+
+- Clock-to-output arcs. ``write_timing_model`` builds them from the latest
+  arrival and leaves the derates out, so the top derates a late figure
+  early. Without derates, early and late inside the tile differ only by the
+  Liberty's pin capacitance ranges: 218.77 against 226.92 ps at
+  ``res_nexthop[7]``, and the view holds the later. A view written from
+  Liberty copies with each range at its low end read that path 7.89 ps
+  tighter (+15.09 ps).
+- The output load. The arc's table adds the top's load to an arrival that
+  already holds the tile's own 3.15 fF output wire, about 3.9 ps on that
+  path; the clock pin's entry adds 0.4 ps the other way.
+- Hold checks at input pins. The view's hold figure at ``ring_rst_n`` is
+  the tile's internal clock less its data path plus the flop's hold, without
+  derates: 202.02 - 62.96 + 5.01 = 144.07 ps, which the top reads
+  unchanged. With the tile's 5% derates it is 157.32 ps, 13.25 ps more. The
+  view's zero input slew at the pin (-3.1 ps), the clock pin's entry
+  (+1.9 ps) and the pad's lumped pin capacitance (+0.6 ps) take that to the
+  12.6 ps measured.
+- Ruled out by measurement: the parasitics (the views' SPEF equals the
+  tile's final SPEF but for its date line), common clock path pessimism
+  (the same both ways), table extrapolation, and the SRAMs, which lie on
+  neither path.
+
+The top's 25 ps of hold at the tiles' pins covers the largest of these. The
+spread of the difference over other paths (5.1 to 12.6 ps on run 42) was not
+taken apart path by path, and the slow corner was not looked at. A flat run
+carries only the top's 6.72 fF on a tile's output net, without the tile's
+own wire; what that costs flat was not measured.
+
 Flat timing on run 42, traced
 -----------------------------
 

@@ -93,11 +93,18 @@ sign-off does not judge them:
 Other open items and known weaknesses:
 
 - The tile's timing views read hold at the tile's pins up to 12.6 ps kinder
-  than the tile's netlist does (run 42, at FF; runs/make-signoff.rst, Flat
-  timing on run 42, traced). Sign-off times the cluster by those views, so
-  only flat timing sees the difference; the global route pads the tiles'
-  input pins, and register inputs fed from a tile's output, to 25 ps of hold
-  for it. Where in the view the difference arises was not traced to its end.
+  than the tile's netlist does at FF. On run 43 two paths were traced to
+  the end (runs/make-signoff.rst, Tile views against flat timing). A
+  clock-to-output arc is built from the latest arrival inside the tile, 8.2
+  ps after the earliest at `res_nexthop[7]` since the Liberty's pin
+  capacitances have ranges, and its load table counts the pin's own wire
+  twice (about 3.9 ps). A hold check at a tile input carries the tile's
+  internal clock and data delays without the 5% derates that flat timing
+  applies to them (13.3 ps at `ring_rst_n`). Sign-off times the cluster by
+  those views, so only flat timing sees the difference, and the global
+  route pads the tiles' input pins, and register inputs fed from a tile's
+  output, to 25 ps of hold for it. The other paths' differences were not
+  taken apart one by one.
 - The wire ECO on the routed top (`flow/top/eco_wires.tcl`, `make
   eco-wires-top`) stays in the tree outside the default chain and CI. It ran
   once, at commit 32232a3 on run 40's route (run 41): its route ended on one
