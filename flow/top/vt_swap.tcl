@@ -12,11 +12,17 @@ proc vt_swap_parasitics {} {}
 set vt_swap_tns_tolerance_ps 10
 
 # Logic cells only: registers, latches and clock gates keep LVT, clock nets
-# keep their LVT buffers, hold buffers keep their delay, and cells kept from
-# resizing (the scan heads' and tails' repeaters) stay as placed.
+# keep their LVT buffers, and hold buffers keep their delay. Of the cells kept
+# from resizing, the scan heads' and tails' repeaters may change threshold
+# voltage, which keeps their footprint and place: their wires on the spine
+# differ from one route to the next, and run 44's route left scan_out[31]
+# 39 ps slower than run 43's.
 proc vt_swappable {inst} {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst isDoNotTouch]} {
+  if {[$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
+    return 0
+  }
+  if {[$inst isDoNotTouch] && ![string match spine_repeater_* [$inst getName]]} {
     return 0
   }
   if {[regexp {^(SDF|DFF|DLL|DHL|ICG|HB|TIE|FILL|TAP|DECAP)} [$master getName]]} {
@@ -28,6 +34,14 @@ proc vt_swappable {inst} {
     }
   }
   return 1
+}
+
+# swapMaster refuses a cell kept from resizing, so the flag is lifted around it.
+proc swap_vt_master {inst master} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $kept
 }
 
 # The twin of a master at another threshold voltage, or "" if it has none
@@ -164,7 +178,7 @@ proc vt_swap {kind rounds paths margin_ps slvt_max {target_ps 0}} {
     }
     foreach entry $this_round {
       lassign $entry inst old
-      $inst swapMaster [vt_twin [$old getName] $tag]
+      swap_vt_master $inst [vt_twin [$old getName] $tag]
     }
     vt_swap_parasitics
     set other_after [sta::worst_slack_cmd $other]
@@ -178,7 +192,7 @@ proc vt_swap {kind rounds paths margin_ps slvt_max {target_ps 0}} {
         || $other_tns_after < $other_tns_before - $::vt_swap_tns_tolerance_ps * 1e-12} {
       foreach entry $this_round {
         lassign $entry inst old
-        $inst swapMaster $old
+        swap_vt_master $inst $old
       }
       vt_swap_parasitics
       puts "vt_swap: $kind round $round taken back: $summary"
@@ -229,7 +243,7 @@ proc slew_swap {target_ps margin_ps slvt_max} {
     if {$tag eq "SL" && double($slvt + 1) / $total > $slvt_max} {
       continue
     }
-    $inst swapMaster $twin
+    swap_vt_master $inst $twin
     lappend swapped [list $inst $old]
     if {$tag eq "SL"} {
       incr slvt
