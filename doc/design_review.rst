@@ -96,9 +96,10 @@ tests/, and sign-off checks are named as the signoff command reports them.
        parasitics (finish stage), and sign-off's port skew reads 20.6 ps from
        the mean at SS against 50 ps (runs/make-signoff.rst, Run 36). On the
        current RTL the global route balances the port registers among
-       themselves, and run 43 spreads them 38.7 ps at SS on routed
-       parasitics (runs/make-signoff.rst, Run 43).
-     - open on run 43 (``signoff/pending``, ``port_register_spread``)
+       themselves and moves them between nearby leaf nets, and run 44
+       spreads them 33.6 ps at SS on routed parasitics (runs/make-signoff.rst,
+       Run 44).
+     - open on run 44 (``signoff/pending``, ``port_register_spread``)
      - sign-off ``clocks`` and ``sdc``, flat timing script
    * - SR-1
      - A ring reset that ends just before a header makes a node drop that whole

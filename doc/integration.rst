@@ -377,12 +377,12 @@ close together. The specification's limit is 30 ps of spread between them,
 and sign-off checks each port register against the mean to within 50 ps.
 The clock trunk up the spine and the tree's balancing keep the 552 port
 registers on one branch at the south edge, and the global route balances them
-among themselves (``flow/top/port_balance.tcl``). On run 43's routed
-parasitics they spread 38.7 ps at SS (``gen_port[3].u_port.in_data[87]`` at
-804.9 ps to ``gen_port[3].u_port.in_data[88]`` at 843.7 ps) and 19.2 ps at
-FF, over the specification's 30 ps, after 33.6 ps at its global route. The
-worst setup path of the request budget in run 43's finish stage is
-``gen_port[2].u_port.in_data[28]`` at +10.8 ps at SS.
+among themselves (``flow/top/port_balance.tcl``). On run 44's routed
+parasitics they spread 33.6 ps at SS (``gen_port[2].u_port.in_data[82]`` at
+801.6 ps to ``res0_tag[1]`` at 835.2 ps) and 20.6 ps at FF, over the
+specification's 30 ps, after 26.6 ps at its global route. The worst setup
+path of the request budget in run 44's finish stage is
+``gen_port[2].u_port.in_data[28]`` at +12.6 ps at SS.
 
 Bumps and supply
 ================
@@ -505,15 +505,19 @@ run 43, top of commit 294dead on run 42's tile      cluster SIGNOFF PASS, 29 pas
                                                     (record written with ``--record``, not compared); the
                                                     port registers' spread and the top's own IR drop
                                                     miss (runs/make-signoff.rst, Run 43)
+run 44, top of commit 885572e on run 42's tile      cluster SIGNOFF PASS, 29 passed, every check in one run
+                                                    (record written with ``--record``, not compared); the
+                                                    port registers' spread and the top's own IR drop
+                                                    miss (runs/make-signoff.rst, Run 44)
 ==================================================  ===========================================================
 
-Run 43 closes flat timing in both modes at SS and FF. Its misses, rows of
+Run 44 passes flat timing in both modes at SS and FF. Its misses, rows of
 ``signoff/pending`` under keys of the project's own:
 
 =================================  =====================================================================
 check                              miss
 =================================  =====================================================================
-port register spread               38.7 ps at SS on routed parasitics, over the specification's 30 ps
+port register spread               33.6 ps at SS on routed parasitics, over the specification's 30 ps
 IR drop, top's own grid            3.48% on VDD and 3.42% on VSS at 1.25 times peak in ``make ir-top``,
                                    just south of the monitor keep-out, over the requirement's 3%
 IR drop, tile's share              0.58% on VDD in ``make ir-top``, over the plan's 0.5%

@@ -345,31 +345,31 @@ run yet.
      - setup +14.2 ps at SS and hold +10.6 ps at FF in both modes (tile
        sign-off runs 27 and 36)
    * - SLVT share
-     - tile 4.8%, top 7.5% (run 43, finish reports)
+     - tile 4.8%, top 7.3% (run 44, finish reports)
    * - scan shift simulation
      - all 8 chains of the final tile netlist pass (662 and 663 flops,
        chain 7 with a lockup latch); all 68 chains of the routed cluster pass
-       (run 43, lengths 662 to 1,466)
+       (run 44, lengths 662 to 1,466)
    * - four-state reset simulation
      - passes on the RTL in every release order and on the synthesized
-       netlists of both levels (run 43)
+       netlists of both levels (run 44)
    * - IR at eight sites, worst site and rail
      - 8 of 8 pass; worst 2.05% on VSS at ``u_tile5`` and 1.96% on VDD at
-       1.25 x peak (run 43, ``make ir-top``); the top's own grid outside the
+       1.25 x peak (run 44, ``make ir-top``); the top's own grid outside the
        sites reaches 3.48%
    * - flat timing, worst setup and hold slack
-     - run 43: every mode and corner passes; func SS setup +10.1 ps and
-       hold +15.2 ps, func FF hold +4.3 ps, shift SS hold +11.1 ps, shift FF
-       hold +3.6 ps. The levels' declared synchroniser crossings get hold
+     - run 44: every mode and corner passes; func SS setup +10.4 ps and
+       hold +16.2 ps, func FF hold +4.3 ps, shift SS hold +12.3 ps, shift FF
+       hold +3.1 ps. The levels' declared synchroniser crossings get hold
        exceptions, as in each level's own sign-off run, and the port budgets
        count from the top's own registers
    * - ``signoff run`` verdict, ``lpm_tile``
      - PASS, 29 checks (run 42), also with ``--release`` (run 39; 28 checks
        in runs 27 and 36, before the tile ring bench)
    * - ``signoff run`` verdict, ``lpm_cluster``
-     - PASS, 29 checks, every check in one run on run 43, made with
-       ``--record`` (record written, not compared); run 42: FAIL on how the
-       run was made (runs/make-signoff.rst, Runs 42 and 43)
+     - PASS, 29 checks, every check in one run on run 44, made with
+       ``--record`` (record written, not compared), as on run 43; run 42:
+       FAIL on how the run was made (runs/make-signoff.rst, Runs 42 to 44)
 
 Surviving mutants
 -----------------

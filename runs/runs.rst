@@ -51,6 +51,7 @@ run    level        commit     stage reached    WNS      TNS        hold     ove
 41     lpm_cluster  32232a3    wire ECO route   n/a      n/a        n/a      n/a       1 (DRT)   not recorded        make-signoff.rst
 42     both         b95c77c    sign-off         +10.3    0          +3.2     0         1 (DRT)   222,805 um2, 64%    make-signoff.rst
 43     lpm_cluster  294dead    sign-off         +10.1    0          +4.3     0         1 (DRT)   222,839 um2, 64%    make-signoff.rst
+44     lpm_cluster  885572e    sign-off         +10.4    0          +4.3     0         1 (DRT)   222,838 um2, 64%    make-signoff.rst
 =====  ===========  =========  ===============  =======  =========  =======  ========  ========  ==================  ==================
 
 Run 30 is run 29's global route taken through the detailed route, the swap
@@ -93,7 +94,10 @@ replaced machine; its setup and hold figures are the finish stage's (hold at
 FF), and sign-off's slack check found no failing endpoint. Run 43 is the top
 of commit 294dead built on run 42's tile and placement, its global route
 tried four times for the port registers' balance; its setup and hold figures
-are the cluster's sign-off run (hold at FF), which passed every check. Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
+are the cluster's sign-off run (hold at FF), which passed every check.
+Run 44 is the top of commit 885572e on run 43's tree stage, with the port
+registers' sink moves at the global route and the spine repeaters' swaps in
+the ECO; its figures are its sign-off run's, which passed every check. Run 18's hold is +3.9 ps in both modes, the shift-mode miss of run 10 mended
 (tile-backend.rst, third pass). Runs 19 and 20 rebuilt the top on run 18's
 tile views; run 20's worst setup paths are four ``scan_out`` pins in the
 functional mode (see top-backend.rst). Run 21 ended with five markers against

@@ -15,27 +15,27 @@ and with the release bars too. Its layout and timing views are release 1.0's,
 rebuilt byte for byte from the committed files in run 42, where its sign-off
 run passed again.
 
-The cluster's current layout is run 43, on the current RTL and that tile
-(runs/make-signoff.rst, Run 43). Its complete sign-off run, every check in
+The cluster's current layout is run 44, on the current RTL and that tile
+(runs/make-signoff.rst, Run 44). Its complete sign-off run, every check in
 one run, ended SIGNOFF PASS with 29 checks passed. Frozen, antenna, rebuilt,
 faults and record were not applicable; record because the run was made with
 `--record` and wrote runs/signoff.csv instead of comparing it (the figures
-it wrote lie within 2% of run 42's record). Flat timing across both levels
+it wrote lie within 0.3% of run 43's). Flat timing across both levels
 passes in both modes at SS and FF, all 68 scan chains shift clean and the
 four-state reset simulation passes.
 
-The design is still not signed off, since run 43 misses two targets that
-sign-off does not judge, each a row of
-`signoff/pending` under a key of the project's own: the port registers
-spread 38.7 ps at SS against 30 ps, which fails the finish stage's check,
-and in `make ir-top` the top's own grid drops 3.48% at one place just south
-of the monitor keep-out against 3% (the eight tile sites pass, at 2.05% at
-worst). In the same analysis the tile's own grid drops 0.58% against the
-plan's 0.5% share (IR at the tile sites, below).
+The design is still not signed off, since run 44 misses two targets that
+sign-off does not judge, each a row of `signoff/pending` under a key of the
+project's own. The port registers spread 33.6 ps at SS against 30 ps, which
+fails the finish stage's check and is 0.3 ps more than run 39 read on the
+RTL before commit ce9143d. In `make ir-top` the top's own grid drops 3.48%
+at one place just south of the monitor keep-out against 3% (the eight tile
+sites pass, at 2.05% at worst). In the same analysis the tile's own grid
+drops 0.58% against the plan's 0.5% share (IR at the tile sites, below).
 
 <img src="runs/lpm_cluster_routed.png" width="180" alt="routed lpm_cluster: eight tiles beside the spine, ports at the south edge, the monitor keep-out in the spine">
 
-The routed cluster of run 43 (`runs/lpm_cluster_routed.png`, written by
+The routed cluster of run 44 (`runs/lpm_cluster_routed.png`, written by
 `flow/top/final_report.tcl`): the tiles on both sides of the spine, the
 ports' logic at its south end and the monitor's keep-out a third of the way
 up.
@@ -45,49 +45,51 @@ up.
 | target | specification | measured | where |
 |---|---|---|---|
 | core clock, tile | 1.0 GHz at SS, hold at FF | setup +14.2 ps at SS, hold +10.6 ps at FF, in both modes (run 42) | tile sign-off run |
-| core clock, cluster | 1.0 GHz at SS, hold at FF | every endpoint met in both modes at every corner: setup +10.1 ps, hold +4.3 ps (run 43) (finish stage: setup +10.1 ps at SS, hold +4.3 ps at FF, worst `scan_out` setup +16.5 ps; run 43) | cluster slack check |
-| flat timing, both netlists | the same | func SS: setup +10.1 ps, hold +15.2 ps; func FF: hold +4.3 ps; shift SS: hold +11.1 ps; shift FF: hold +3.6 ps (run 43) | `make flat-timing-top` |
-| lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 (run 43) | sign-off bench, both levels |
-| latency at LEVELS = 10 | at most 47 cycles | 44 (run 43) | sign-off bench |
-| hot tile | one lookup per cycle | 1,000 per 1,000 cycles (run 43) | sign-off bench |
-| coverage | 90% of lines and branches | tile 99.4% and 96.3% with the tile ring bench (run 42), cluster 98.2% and 94.4% (run 43) | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100% with the tile ring bench (run 42), cluster 100% and 90% (run 43) | sign-off mutant check |
+| core clock, cluster | 1.0 GHz at SS, hold at FF | every endpoint met in both modes at every corner: setup +10.4 ps, hold +4.3 ps (run 44) (finish stage: setup +10.4 ps at SS, hold +4.3 ps at FF; run 44) | cluster slack check |
+| flat timing, both netlists | the same | func SS: setup +10.4 ps, hold +16.2 ps; func FF: hold +4.3 ps; shift SS: hold +12.3 ps; shift FF: hold +3.1 ps (run 44) | `make flat-timing-top` |
+| lookups per 1,000 cycles, four ports | at least 3,800 | 3,893 (run 44) | sign-off bench, both levels |
+| latency at LEVELS = 10 | at most 47 cycles | 44 (run 44) | sign-off bench |
+| hot tile | one lookup per cycle | 1,000 per 1,000 cycles (run 44) | sign-off bench |
+| coverage | 90% of lines and branches | tile 99.4% and 96.3% with the tile ring bench (run 42), cluster 98.2% and 94.4% (run 44) | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100% with the tile ring bench (run 42), cluster 100% and 90% (run 44) | sign-off mutant check |
 | cells, tile | at most 56,000 | 19,084 logic cells (20,237 at synthesis), 29,145 placed with fill, taps and buffers (run 42) | tile sign-off run |
-| cells, top | at most 30,000 | 23,104 logic cells (25,302 at synthesis), 40,946 placed with the tree, repair buffers, hold pads and the scan repeaters (run 43) | cluster sign-off run |
+| cells, top | at most 30,000 | 23,104 logic cells (25,302 at synthesis), 40,940 placed with the tree, repair buffers, hold pads and the scan repeaters (run 44) | cluster sign-off run |
 | tile starting utilization | 53% | 52.9% at placement (runs/tile-placement.rst); 57.1% routed | tile sign-off run |
-| SLVT share | at most 32% per level | tile 4.8% (run 42), top 7.5% (run 43) | finish reports |
-| port register spread, top | at most 30 ps on routed parasitics | 38.7 ps at SS, 19.2 ps at FF (552 registers); 33.6 ps at global route (run 43) | finish stage's report, FAIL |
-| scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the cluster shift clean (lengths 662 to 1,466; run 43) | `make scan-shift-tile`, `make scan-shift-top` |
-| power, sustained workload | | tile 47.1 mW (run 42); cluster 401.4 mW, of which 377.1 mW are the eight tiles at their own run's 47.14 mW each (run 43) | sign-off power check |
-| static IR, tile share | at most 0.5% | 0.30% in the tile's sign-off IR check; 0.58% on VDD and 0.50% on VSS in `make ir-top`'s analysis of the tile with the measured power of each instance (run 43) | tile sign-off run; `make ir-top` |
-| static IR at 1.25 x peak, cluster | at most 3% per rail | the eight tile sites at most 2.05% (`u_tile5`, VSS); the top's own grid 3.48% on VDD and 3.42% on VSS at one place south of the monitor keep-out, over the limit (run 43); the cluster's sign-off IR check 1.40% on VDD and 1.38% on VSS at the workload's power, the tiles counted at 47.14 mW each (run 43) | `make ir-top`; cluster sign-off IR check |
+| SLVT share | at most 32% per level | tile 4.8% (run 42), top 7.3% (run 44) | finish reports |
+| port register spread, top | at most 30 ps on routed parasitics | 33.6 ps at SS, 20.6 ps at FF (552 registers); 26.6 ps at global route (run 44) | finish stage's report, FAIL |
+| scan | 8 balanced chains per tile, 4 in the top | tile 662 and 663 flops; all 68 chains of the cluster shift clean (lengths 662 to 1,466; run 44) | `make scan-shift-tile`, `make scan-shift-top` |
+| power, sustained workload | | tile 47.1 mW (run 42); cluster 401.4 mW, of which 377.1 mW are the eight tiles at their own run's 47.14 mW each (run 44) | sign-off power check |
+| static IR, tile share | at most 0.5% | 0.30% in the tile's sign-off IR check; 0.58% on VDD and 0.50% on VSS in `make ir-top`'s analysis of the tile with the measured power of each instance (run 44) | tile sign-off run; `make ir-top` |
+| static IR at 1.25 x peak, cluster | at most 3% per rail | the eight tile sites at most 2.05% (`u_tile5`, VSS); the top's own grid 3.48% on VDD and 3.42% on VSS at one place south of the monitor keep-out, over the limit (run 44); the cluster's sign-off IR check 1.40% on VDD and 1.38% on VSS at the workload's power, the tiles counted at 47.14 mW each (run 44) | `make ir-top`; cluster sign-off IR check |
 
-The bench's figures come from the cluster's sign-off run of run 43 on the
+The bench's figures come from the cluster's sign-off run of run 44 on the
 RTL; every tile figure marked run 42 is from the tile's sign-off run on the
-layout that run 43 uses.
+layout that run 44 uses.
 
 ## Open
 
 Rows of `signoff/pending`, each under a key of the project's own, since
 sign-off does not judge them:
 
-- `port_register_spread`: 38.7 ps at SS and 19.2 ps at FF over the 552
-  port registers on run 43's routed parasitics, against the specification's
-  30 ps; 33.6 ps at its global route. The global route balances them among
-  themselves with delay buffers of about 29 ps and 24 ps at SS, which leaves
-  them about one such step apart, and the hold pads placed after the balance
-  and the route widen that. Four ways of balancing them were tried at the
-  global route, two of them by resizing their clock drivers (30.5 to
-  40.5 ps there; runs/make-signoff.rst, Run 43). On the
-  current RTL runs 40 and 42 read 40.1 and 40.7 ps; run 39, on the RTL before
-  commit ce9143d, read 33.3 ps, which run 43 does not reach.
+- `port_register_spread`: 33.6 ps at SS and 20.6 ps at FF over the 552
+  port registers on run 44's routed parasitics, against the specification's
+  30 ps; 26.6 ps at its global route. The global route balances them among
+  themselves with delay chains and a BUFx2 step, then moves registers
+  outside the densest 20 ps window to nearby leaf nets of the same clock
+  gate. The two ends are a register whose move would have taken its
+  outputs' setup past the -30 ps floor and one whose clock gate has no leaf
+  net inside the window, and the route stretches the spread by about a
+  quarter. Six ways of balancing them were tried at the global route (26.6
+  to 40.5 ps there; runs/make-signoff.rst, Runs 43 and 44). On the current
+  RTL runs 42 and 43 read 40.7 and 38.7 ps; run 39, on the RTL before
+  commit ce9143d, read 33.3 ps, which run 44 misses by 0.3 ps.
 - `ir_top_grid`: at 1.25 times the sustained workload's measured power, the
   top's own grid drops 3.48% on VDD and 3.42% on VSS at one place just south
-  of the monitor keep-out (run 43), over the requirement's 3% across the
+  of the monitor keep-out (run 44), over the requirement's 3% across the
   cluster; `make ir-top` judges the eight tile sites only, and they pass.
   Why sign-off's IR check reads about half that drop there is not explained.
 - `ir_tile_share`: the tile's own grid drops 0.58% on VDD and 0.50% on VSS
-  at the workload's power in `make ir-top` (run 43), against the plan's 0.5%
+  at the workload's power in `make ir-top` (run 44), against the plan's 0.5%
   share; the tile's sign-off IR check reads 0.30%.
 
 Other open items and known weaknesses:
@@ -109,15 +111,15 @@ Other open items and known weaknesses:
   eco-wires-top`) stays in the tree outside the default chain and CI. It ran
   once, at commit 32232a3 on run 40's route (run 41): its route ended on one
   marker against the guide ring, which that commit's script did not take as
-  met, so it wrote no database. It has not run at any later commit; run 43
+  met, so it wrote no database. It has not run at any later commit; run 44
   does not need it.
-- Run 43 is not a `make signoff` from a fresh clone. Its top was built in
-  steps in the repository's own checkout, on run 42's build folder (the
-  tile, the top's synthesis, floorplan, grid and placement), and its
-  sign-off run, simulations, flat timing and `make ir-top` were started as
-  `make signoff` starts them, against the tile's sign-off run of run 42 on
-  the same tile GDS. Neither level's `--release` run was made on run 43.
-- `make handoff` was not run on runs 42 and 43; the hand-off views were last
+- Run 44 is not a `make signoff` from a fresh clone. Its top was built in
+  steps in the repository's own checkout, on run 43's build folder (the
+  tile, the top's synthesis, floorplan, grid, placement and tree stage), and
+  its sign-off run, simulations, flat timing and `make ir-top` were started
+  as `make signoff` starts them, against the tile's sign-off run of run 42
+  on the same tile GDS. Neither level's `--release` run was made on run 44.
+- `make handoff` was not run on runs 42 to 44; the hand-off views were last
   read back on run 36.
 - The router's own DRC check without the guide ring finds 14 markers round
   the keep-out on run 39's route, twelve of them at M5 wire ends just below
@@ -221,7 +223,7 @@ tile outlines as placed, the monitor keep-out and each rail's worst point.
 One grid pattern in the tile abstract serves all eight sites, the two beside
 the monitor included.
 
-On run 43, with the tile at 47.1 mW (37.3 mW of it in the SRAMs) and the
+On run 44, with the tile at 47.1 mW (37.3 mW of it in the SRAMs) and the
 cluster at 401.4 mW, every site is within the limit, the worst `u_tile5` on
 VSS at 14.36 mV (2.05%); every site figure equals run 42's to the hundredth
 of a millivolt. The tile's own drop is 4.06 mV on VDD and 3.53 mV on
