@@ -322,7 +322,7 @@ left to `make signoff`, which takes hours. The top's floorplan check
 (`flow/top/check_floorplan.tcl`) is not in CI: it reads the placed top, which
 needs the routed tile's abstract and about 25 minutes of floorplan, grid and
 placement beyond CI's budget. From an empty build folder on a fresh clone
-of commit 3f89743 with an empty HOME, `.ci/run` took 14 minutes on this
+of commit 89b61c8 with an empty HOME, `.ci/run` took 11 minutes on this
 machine, with the machine to itself, and ended with `11 passed, 0 failed`.
 runs/checks.rst
 shows each of the project's own checks failing on a bad input.
