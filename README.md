@@ -76,10 +76,10 @@ sign-off does not judge them:
   30 ps; 26.6 ps at its global route. The global route balances them among
   themselves with delay chains and a BUFx2 step, then moves registers
   outside the densest 20 ps window to nearby leaf nets of the same clock
-  gate. The two ends are a register whose move would have taken its
-  outputs' setup past the -30 ps floor and one whose clock gate has no leaf
-  net inside the window, and the route stretches the spread by about a
-  quarter. Six ways of balancing them were tried at the global route (26.6
+  gate. The two ends are a register that no round moved (in a trial on run
+  43's global route the -30 ps setup floor refused its move) and one whose
+  clock gate has no leaf net inside the window, and the route stretches the
+  spread by about a quarter. Six ways of balancing them were tried at the global route (26.6
   to 40.5 ps there; runs/make-signoff.rst, Runs 43 and 44). On the current
   RTL runs 42 and 43 read 40.7 and 38.7 ps; run 39, on the RTL before
   commit ce9143d, read 33.3 ps, which run 44 misses by 0.3 ps.
