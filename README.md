@@ -19,8 +19,9 @@ The cluster's current layout is run 44, on the current RTL and that tile
 (runs/make-signoff.rst, Run 44). Its complete sign-off run, every check in
 one run, ended SIGNOFF PASS with 29 checks passed. Frozen, antenna, rebuilt,
 faults and record were not applicable; record because the run was made with
-`--record` and wrote runs/signoff.csv instead of comparing it (the figures
-it wrote lie within 0.3% of run 43's). Flat timing across both levels
+`--record` and wrote runs/signoff.csv instead of comparing it (its area,
+wire length and power lie within 0.03% of run 43's, and setup and hold are
+0.3 and 0.1 ps better). Flat timing across both levels
 passes in both modes at SS and FF, all 68 scan chains shift clean and the
 four-state reset simulation passes.
 
